@@ -51,9 +51,9 @@ during a core reset and in the first cycle after it. A valid input may be
 raised and lowered at any time, and the data of a valid that is not taken may
 change.
 
-seq_busy is high from the cycle after a bundle is accepted until 12 cycles
-after the last bundle has been dispatched, so it is low only when every
-write has reached its target. seq_fail is high while any fail flag is set.
+seq_busy is high from the cycle after a bundle is accepted to the end of
+cycle t+12, where t is the dispatch cycle of the last bundle, so it is low
+only when every write has reached its target. seq_fail is high while any fail flag is set.
 Both come from registers.
 
 Cluster ports
@@ -114,8 +114,13 @@ Offset   Name        Access  Domain  Content
 A write to a read-only register has no effect and ends without error. An
 access to any other offset, or with paddr[1:0] not zero, ends with PSLVERR and
 has no effect. An access to a core register while the core is in reset, or
-during which the core is reset, ends with PSLVERR and reads zero. ID is read
-from the ``pclk`` domain and is available during a core reset.
+during which the core is reset, ends with PSLVERR and reads zero. For the APB
+side the core stays in reset until its ready flag has crossed to ``pclk``,
+about four ``clk`` and three ``pclk`` cycles after rst_n rises, so an access
+in the first cycle after a core reset also ends with PSLVERR. Software must
+treat the core registers as unknown after a core reset. ID is read from the
+``pclk`` domain and is available during a core reset. apb_prdata keeps the
+value of the last transfer and is zero after an error.
 
 Where requests meet
 -------------------

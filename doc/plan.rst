@@ -81,7 +81,9 @@ LOCAL_DEPTH to 59           the read is made (with any SRU side effect) and the 
 63                          no read
 ==========================  ==============================================
 
-LOCAL_DEPTH is a parameter of ``emu_cluster`` (12 to 40, default 32). A slot
+LOCAL_DEPTH is a parameter of ``emu_cluster`` (12 to 40). The issue unit
+does not know it and treats every gr_dst below 60 as an entry. The file has
+no reset, so an entry is undefined after a core reset until it is written. A slot
 with op0_dst, op1_dst and gr_dst at 63 and gw_valid at 0 does nothing, but it
 still counts as a dispatched bundle.
 
@@ -163,9 +165,12 @@ and each queue is consumed in order. A word leaves the FIFO when it has been
 used. The stream carries no kind bit, and since a bundle is dispatched only
 when all its words are in the FIFO, it cannot deadlock against the holds.
 
-The response FIFO holds 8 words. A write of 0x7FE pushes one word. The issue
-unit reserves space for each push when it dispatches the bundle, so a push
-never finds the FIFO full.
+The response FIFO holds 8 words, counting the output register that drives
+dma_resp_data. A write of 0x7FE pushes one word. The issue unit reserves space
+for each push when it dispatches the bundle, so a push never finds the FIFO
+full. A word of the stimulus FIFO counts from the edge that takes it until the
+edge at which it is read or compared, and dma_stim_ready is high when fewer
+than 16 words will be held after the coming edge.
 
 The DMA ports use a valid/ready handshake: a word moves in a cycle in which
 both valid and ready are high at the rising edge of ``clk``. dma_stim_ready and
@@ -225,7 +230,9 @@ issue unit computes each delay when it dispatches the bundle:
 - write delay dw of cluster i: base plus the number of lower clusters whose
   write has the same target (0 to 5).
 
-The slot travels to cluster i with op_delay[1:0] = dr and op_delay[4:2] = dw.
+A slot without a read has dr = 0 and one without a write has dw = 0, and
+neither counts towards the maxima. The slot travels to cluster i with
+op_delay[1:0] = dr and op_delay[4:2] = dw.
 A read with delay k reaches its target in cycle 5+k and a write with delay k in
 cycle 7+k. The issue unit then sends E = max(max(dr), max(dw)) empty cycles
 behind the bundle, so no request of a later bundle reaches a target in the
@@ -234,8 +241,9 @@ same cycle as one of this bundle's, or ahead of it.
 Hold rules
 ~~~~~~~~~~
 
-The bundle in the input register is held, and a slot of no-operations goes to
-every cluster instead, while any of these is true. "Dispatch cycle" t is the
+The bundle in the input register is held while any of these is true. In a
+held cycle op_valid is low at every cluster, which then ignores the slot
+lines, so the cycle carries no operation. "Dispatch cycle" t is the
 cycle in which a bundle is in the dispatch register.
 
 1. Store order. A read of address A in a bundle dispatched in t' is held

@@ -80,6 +80,7 @@ emu_sru
 Signal             Dir  Width  Function
 =================  ===  =====  ==========================================================
 clk, rst_n         in   1
+scan_en            in   1      test enable of the SRU's clock gates
 dma_*              -    -      the six DMA top ports
 stim_assign_in     in   3      from the issue unit's dispatch register
 stim_assign_exp    in   3
@@ -92,7 +93,7 @@ wr_en, wr_addr     in   1, 3   from the crossbar station in cycle 6, acted on at
 wr_data            in   64
 fail               out  64     FAIL
 lane_en            out  64     EN
-resp_pending       out  1      the response FIFO or its output register holds a word
+resp_pending       out  1      equal to dma_resp_valid
 seq_fail           out  1      top port, registered OR of FAIL
 =================  ===  =====  ==========================================================
 

@@ -1,0 +1,311 @@
+Top-level floorplan
+===================
+
+``emu_top`` is laid out around a hub that runs north to south down the
+middle of the die. The four clusters sit in the corners with their pin edges
+toward the hub, and the eight SRAMs stand between the cluster rows in two
+blocks of two banks, with every dout1 edge toward the hub. Bundles enter at
+the north end of the hub, the crossbar sits at its middle beside the banks,
+and the SRU sits at its south end beside the DMA pins. The scripts are
+``flow/emu_top/floorplan.tcl`` and ``pdn.tcl``. They take every size from the
+LEF views, so the figures below follow the cluster abstract of the run.
+
+::
+
+               north edge: clk at the hub's middle, rst_n, seq_*
+  +-----------------------+------------------------+-----------------------+
+  | u_cluster0  R0        |                        |        u_cluster2  MY |
+  |          pins east -> |      u_issue           | <- pins west          |
+  +-----------------------+                        +-----------------------+
+  |                cluster channel, 60 um                                   |
+  | edge  +--------+ gap +--------+          +--------+ gap +--------+      |
+  | 60 um |bank0 hi| 60  |bank0 lo|          |bank2 lo| 60  |bank2 hi|      |
+  |       | MXR90  | um  | MXR90  |   hub    |  R90   | um  |  R90   |      |
+  |       +--------+     +--------+  680 um  +--------+     +--------+      |
+  | apb_* |        row gap, 103.5 um  u_xbar       row gap, 103.5 um        |
+  | scan_*+--------+     +--------+  u_csr   +--------+     +--------+      |
+  |       |bank1 hi|     |bank1 lo|          |bank3 lo|     |bank3 hi|      |
+  |       |        |     |  dout1>|          |<dout1  |     |        |      |
+  |       +--------+     +--------+  u_sru   +--------+     +--------+      |
+  |                cluster channel, 60 um                                   |
+  +-----------------------+                        +-----------------------+
+  | u_cluster1  MX        |                        |      u_cluster3  R180 |
+  |          pins east -> |                        | <- pins west          |
+  +-----------------------+------------------------+-----------------------+
+               south edge: dma_* within the hub's width
+
+Outline
+-------
+
+With the cluster abstract of the placed cluster (743.22 x 417.44 um) the
+floorplan comes out as follows.
+
+==========================  =====================================================
+Item                        Value
+==========================  =====================================================
+Die                         2594.86 x 2437.12 um (6.32 mm2), aspect 1.065
+Core                        4.14 um inside the die on the sides, 5.44 um at the
+                            top and bottom (whole sites and rows)
+Side width                  953.12 um, set by the SRAM block and its channel
+Hub                         680.34 um, x 957.26 to 1637.60
+Bank rows                   bottoms at y 483.80 (banks 1, 3) and 1270.40 (0, 2)
+Cluster channels            60.9 um (south), 60.7 um (north)
+Macros                      3.52 mm2, 56% of the core
+Placed cells                0.21 mm2, 8% of the core left free by the macros
+==========================  =====================================================
+
+Each side is as wide as its cluster or as its SRAM block with the die-edge
+channel, whichever is wider: 60 + 2 x 416.54 + 60 = 953.08 um, rounded up to
+a whole site. The height is two clusters, two cluster channels, two bank
+rows and the row gap. With the planned 900 x 500 um cluster the width stays
+the same and the die grows to about 2595 x 2603 um, aspect 1.003. The
+outline limit of 1.3:1 holds for any cluster between the two.
+
+The top is sized by its wires, not its cells. The logic of the top fills a
+small part of the hub, and the rest of the hub and the channels carry the
+buses between the clusters, the banks and the ports.
+
+Hub width
+---------
+
+The densest cut across the hub lies beside the south bank row, because the
+crossbar sits at the middle of the hub and the SRU with the DMA pins at its
+south end. These wires cross it:
+
+=======================================================  ===========  =====
+Bus                                                      Count        Wires
+=======================================================  ===========  =====
+dispatch to clusters 1 and 3 (op_valid, op_slot,         2 x 102      204
+op_delay)
+requests of clusters 1 and 3 (gr_req_*, gw_*)            2 x 88       176
+read data to clusters 1 and 3 (gr_data)                  2 x 64       128
+read and write ports of banks 1 and 3                    2 x 84       168
+read data of banks 1 and 3                               2 x 64       128
+SRU port of the crossbar                                              136
+SRU counts to and from the issue unit                                 18
+SRU status to the CSR (fail, lane_en, resp_pending)                   129
+Total                                                                 1087
+=======================================================  ===========  =====
+
+The cut between the bank rows carries about 150 fewer and the cut beside the
+north row about 400 fewer. In a placement of the top with a 450 um hub we
+count 1053, 885 and 659 nets across these three lines, which confirms the
+order.
+
+The wires run on met2 and met4. We count the tracks that the global router
+leaves after its adjustments (35% of met2 and 15% of met4 held back) and
+after the met4 straps, which take 2.7 tracks each, two every 27.2 um:
+
+- met2: 0.65 / 0.46 um = 1.413 tracks per um
+- met4: 0.85 / 0.92 um = 0.924 tracks per um, less 0.200 for the straps
+- usable: 2.137 tracks per um
+
+The through wires may take three quarters of these, because the hub's own
+logic is wired on the same layers. The hub is 1087 / (0.75 x 2.137) = 678 um,
+rounded up to 680 um and a whole site.
+
+This is wider than the 400 um of the first plan (Design review, DR-9). That
+figure took the cut between the bank rows and 70% of the raw tracks, and it
+left out the SRU's status lines and the router's adjustments. Global routes
+of the placed top bear the wider hub out. The table gives the tracks that
+the global router needed over its adjusted capacity, summed over the
+congested edges:
+
+==========  ======================  ========  ===========  ===============  ========
+Hub (um)    West pins               Row gap   Hub,         West row gap,    Overflow
+                                    (um)      vertical     horizontal
+==========  ======================  ========  ===========  ===============  ========
+450         along the SRAM block    62.1      5864         567              no
+510         at the row gap          62.1      8140         2550             yes
+590         at the row gap          62.1      969          1730             yes
+660         at the row gap          62.1      136          902              yes
+680         at the row gap          103.5     106          311              no
+==========  ======================  ========  ===========  ===============  ========
+
+With the west pins along the SRAM block they gather at its south end, next
+to the CSR, and their wires crowd the south cluster channel instead. The
+runs use the views of the placed cluster and a placement without the clock
+tree, so they are estimates for the bus plan to confirm.
+
+SRAM placement
+--------------
+
+The SRAM is 683.1 x 416.54 um with dout1, clk1 and addr1[1:0] on the LEF's
+top edge, the write port on its bottom edge, the port 0 controls on its left
+edge and the port 1 controls on its right edge. Turned a quarter it stands
+416.54 um wide and 683.1 um tall.
+
+- The script turns a probe SRAM through the four quarter turns and takes the
+  first in which the dout1 pins face the hub: MXR90 for the west block and
+  R90 for the east block. Both keep the port 0 controls on the south edge.
+  It then checks every placed SRAM and cluster for its pin edge.
+- Each row of macros is one bank, bank b in row b mod 2 (0 north) on side
+  b / 2 (0 west). The low word is in the inner macro, flush with the hub.
+- The outer macro stands 60 um further out, across the column gap, and
+  60 um from the core edge, across the die-edge channel that carries its
+  write bus.
+- The bottom edges sit 0.8 um above a multiple of 6.9 um. The macro is 99
+  such steps tall, so the top edges do too. Columns of sky130 SRAMs are known
+  to route at this offset and not at 2.5 or 3.6 um.
+- The north row stands a whole number of met5 strap pitches (41.4 um, six
+  steps of 6.9 um) above the south row, so that one strap offset meets a
+  supply bar of every SRAM. A gap of at least 100 um gives a row pitch of
+  786.6 um and a row gap of 103.5 um. The row gap carries the APB and scan
+  wires from the west edge besides the port controls of both rows.
+
+Clusters
+--------
+
+The clusters stand in the corners of the core, flush with its edges, so no
+sliver of row is left beside them. Their signal pins lie on one vertical
+edge of the abstract, and the script finds that edge by query. With the pins
+on the east edge the orientations are R0 (cluster 0, north-west), MX
+(cluster 1, south-west), MY (cluster 2, north-east) and R180 (cluster 3,
+south-east). The southern clusters are mirrored about the x axis, so that
+the pin order along the hub edge is the same in all four seen from the
+middle of the die.
+
+Between a cluster and its SRAM block is a channel of about 60 um. The hub
+between the northern clusters and between the southern clusters is wider
+than 680 um, because the clusters are narrower than the SRAM blocks. No
+plain channel lies between two clusters.
+
+Halos, strips and channels
+--------------------------
+
+- Rows end one row (2.72 um) above and below every macro and 2.76 um beside
+  it (``macro_halo``). The drivers of the SRAM pins then stand within a few
+  um of them.
+- Beside every SRAM edge that carries pins, a strip of five rows outside the
+  halo is kept for the cells that ``sram_drivers.tcl`` places there.
+- The rest of the channels between the cluster rows, from the core edge to
+  the hub, has soft blockages (32 pieces). The placer otherwise spreads
+  logic into them and the global router runs short of tracks at their
+  mouths. Detailed placement ignores soft blockages, so repair and the SRAM
+  drivers can still use them.
+- Every channel is at least 60 um wide, so its rows keep a tap.
+
+Pins
+----
+
+========  =======================================  =========================================
+Edge      Ports                                    Place
+========  =======================================  =========================================
+north     clk                                      middle of the hub, the root of the tree
+north     rst_n, seq_op_valid, seq_op_bundle,      within the hub's width; the bundle in four
+          seq_op_ready, seq_busy, seq_fail         ordered groups, one for each slot
+south     dma_*                                    within the hub's width, buses in bit order
+west      pclk, presetn, apb_*, scan_*             centred on the bank-row gap, over twice
+                                                   the length they need at two met3 tracks
+                                                   a pin
+========  =======================================  =========================================
+
+The north and south pins are on met2 and the west pins on met3. No pin lies
+beside a cluster, so no port wire has to cross one.
+
+Power grid
+----------
+
+The grid has met1 rails, met4 straps in the hub and channels and met5 straps
+over the whole die. The top shares met4 and met5 with signal wires.
+
+==========  =========  ==========================  ===============================
+Layer       Width      Pitch                       Purpose
+==========  =========  ==========================  ===============================
+met1        0.48 um    rows                        rails of the standard cells
+met4        1.6 um     a pair every 27.2 um        hub and channels, cut at macros
+met5        1.6 um     a pair every 41.4 um        whole die, supply pins of the top
+==========  =========  ==========================  ===============================
+
+- The met4 pairs stand 13.6 um apart. A 60 um channel between two macros
+  then holds straps of both supplies over every piece of row left in it.
+- Turned a quarter, the SRAM's met4 supply bars (vccd1 and vssd1, 1.74 um
+  wide) run east to west along its short edges, two of each net. The grid
+  script reads their shapes from the placed instances, checks that they run
+  east to west, and takes for each net the offset in the met5 pitch that
+  every SRAM offers. With this floorplan the VGND straps lie on each SRAM's
+  north bar and the VPWR straps on its south bar, joined by via arrays of
+  258 and 254 cuts.
+- The clusters' met4 supply straps run north to south, so the met5 straps
+  cross them and join them in the cluster's macro grid.
+- The SRAM supplies connect to VPWR and VGND (``macro_supplies``).
+
+``check_power_grid`` finds both nets whole with the placed cluster's
+abstract. The static drop is left to sign-off, with 6 mW for each SRAM
+(an estimate, since the SRAM has a typical view only).
+
+SRAM neighbours
+---------------
+
+``sram_drivers.tcl`` runs after the timed global placement and before
+repair. It finds every SRAM pin by query and places cells beside it, then
+detailed placement makes the places legal.
+
+Read data (Design review, DR-10)
+  A dout1 pin may drive 27.6 fF, which about 150 um of wire uses up. The
+  crossbar's read data register bit that loads each dout1 pin is moved into
+  the row at the pin, with any register behind a load that is no register,
+  and the net is kept unbuffered. In the placed top every dout1 net stays
+  below 21 fF by the global-route estimate.
+
+Address and mask pins (Design review, DR-11)
+  The SRAM's Liberty counts its edges from 10 to 90%, the cell library from
+  20 to 80%, so the limit of 0.04 ns is 0.030 ns in the cell library's
+  terms. A drive-16 inverter gives that at ss_100C_1v60 only with a sharp
+  input and a few um of wire, so the figure in the review (0.031 ns into
+  10.7 fF) is 0.041 ns at the pin. Each address and mask pin gets its own
+  chain of ``clkbuf_8``, ``clkinv_16`` and ``clkinv_16``, the last one in the
+  row at the pin. The buffer squares any edge up to 1.5 ns, and the chain
+  gives 0.028 ns (0.037 ns in the SRAM's terms) into 7.5 to 9 fF. The mask
+  pins are tied high and never switch, so they keep their tie cells.
+
+In the placed top 144 pins get a chain and 32 mask pins are left tied. By
+the global-route estimate the median pin sees 0.037 ns and 17 pins miss,
+the worst at 0.067 ns, where the global route takes the wire round a
+congested spot beside the pin. These are estimates. A pin that still misses
+after routing is listed with its measured slew.
+
+Clock entry
+-----------
+
+The clock enters at the middle of the north edge. ``clock.tcl`` builds one
+tree down the hub to the top's registers, the sixteen SRAM clock pins and
+the four cluster clock pins. The clusters' timing views carry their own
+insertion as clock tree paths, so the tree reaches each cluster pin early by
+that much. After the tree is built the script compares the SRAM clock
+arrivals with the registers' and stops the stage if they lie outside the
+registers' spread widened by the skew bound.
+
+The views of the cluster come from its placement so far. With copies of them
+that carry a built tree (1.2 ns insertion and 30 fF on clk), the tree of the
+placed top gives these arrivals at ss_100C_1v60:
+
+==============  =====  =====================
+Sinks           Pins   Clock arrives (ns)
+==============  =====  =====================
+registers       4092   3.88 to 4.02
+SRAM clocks     16     3.91 to 4.05
+cluster pins    4      2.64 to 2.74
+==============  =====  =====================
+
+The cluster pins arrive 1.2 ns early, so the cluster's registers line up
+with the top's, and the insertion stays under the 6.0 ns budget. The views
+of the placed cluster (no tree, 1.8 pF on clk) give a top tree of 23 levels
+with a 2.6 ns edge at the cluster pins, so the top needs the cluster's views
+from its clock tree stage or later.
+
+What was run
+------------
+
+- The floorplan and placement stages of the flow on the synthesized top
+  (12,343 cells) with the views of the placed cluster: macros legal and
+  fixed, both supply nets whole, pins on their edges, ``check_placement``
+  clean.
+- A placement with ``sram_drivers.tcl`` and a global route of it, for the
+  hub width, the dout1 loads and the address slews above.
+- The clock tree stage, once with the placed cluster's views and once with
+  the copies that carry a built tree.
+
+Not run yet: detailed routing of the top, the bus plan against a routed top,
+and sign-off. The reset from ``u_core_rst`` reaches the cluster rst_n pins
+up to 1.9 ns late after the tree, which the reset tree must still close.
