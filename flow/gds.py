@@ -1,0 +1,30 @@
+import pya
+
+# INPUTS
+# Given by klayout -rd: design, out, lefs, cell_gds (space-separated lists),
+# and map, the kit's LEF/DEF layer map.
+options = pya.LoadLayoutOptions()
+lefdef = options.lefdef_config
+lefdef.map_file = map
+lefdef.lef_files = lefs.split()
+lefdef.macro_layout_files = cell_gds.split()
+lefdef.read_lef_with_def = False
+
+layout = pya.Layout()
+layout.read(design, options)
+top = layout.top_cell()
+
+# PIN SHAPES
+# The router of the next level joins pins on the drawing datatype only, so
+# every pin shape on a metal layer is copied from datatype 16 to 20.
+copied = 0
+for info in list(layout.layer_infos()):
+    if info.datatype != 16 or info.layer < 67 or info.layer > 72:
+        continue
+    source = layout.layer(info)
+    target = layout.layer(info.layer, 20)
+    top.shapes(target).insert(top.shapes(source))
+    copied += top.shapes(source).size()
+
+layout.write(out)
+print("gds: %s written, %d pin shapes copied to drawing" % (out, copied))

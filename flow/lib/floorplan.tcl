@@ -1,0 +1,30 @@
+source flow/lib/common.tcl
+source flow/lib/outline.tcl
+source flow/lib/pdn.tcl
+source flow/lib/scan.tcl
+
+read_netlist $build/synth/$level.v
+read_constraints
+
+# OUTLINE, MACROS AND PINS
+source flow/$level/floorplan.tcl
+set_layers
+
+# TAPS
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $endcap_cell \
+  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
+
+# SCAN FLOPS
+scan_swap
+
+# POWER GRID
+connect_supplies
+build_power_grid
+
+# CHECKS
+check_macros
+check_supplies
+check_grid
+
+report_stage floorplan
+save_stage
