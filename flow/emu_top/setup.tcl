@@ -1,0 +1,30 @@
+# MACROS
+set sram_cell sky130_sram_2kbyte_1rw1r_32x512_8
+set cluster_cell emu_cluster
+set macro_supplies {^vccd1$ VPWR ^vssd1$ VGND}
+set typical_only_macros [list $sram_cell]
+source flow/emu_top/macros.tcl
+
+# FLOORPLAN
+# The halo is one row deep, so that the drivers of the SRAM address pins
+# stand within a few um of them, where wire still costs little edge rate.
+set macro_halo {2.76 2.72}
+
+# POWER GRID
+source flow/emu_top/pdn.tcl
+
+# PLACEMENT
+source flow/emu_top/sram_drivers.tcl
+
+# SCAN
+# Chain 4c+i runs through a segment of the top's clk flops into chain i of
+# cluster c. The chains are listed from north to south, because the flow
+# hands out bands of flops from the north in this order.
+set scan_chains {}
+foreach cluster {0 2 1 3} {
+  for {set chain 0} {$chain < 4} {incr chain} {
+    set index [expr {4 * $cluster + $chain}]
+    lappend scan_chains [list clk "scan_in\[$index\]" "u_cluster$cluster/scan_in\[$chain\]"]
+  }
+}
+lappend scan_chains {pclk scan_in[16] scan_out[16]}
