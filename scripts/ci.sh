@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Runs every CI step, keeps going after a failure so the log shows all of
+# them, and ends with one summary line.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${NUM_THREADS:-8}
+LOG_DIR=build/ci
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log="$LOG_DIR/$name.log"
+    local start=$SECONDS
+    echo "=== $name: $*"
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAILED in $((SECONDS - start)) s, last lines of $log:"
+        tail -n 30 "$log" | sed 's/^/    | /'
+    fi
+}
+
+# TOOLS
+for tool in signoff make python3 openroad klayout; do
+    step "tool-$tool" command -v "$tool"
+done
+
+# FUNCTION
+step cluster-function signoff run signoff/emu_cluster.toml -j "$THREADS" \
+    --only lock,design,bench,mutants --out "$LOG_DIR/signoff-cluster-function"
+step top-function signoff run signoff/emu_top.toml -j "$THREADS" \
+    --only lock,design,bench,mutants --out "$LOG_DIR/signoff-top-function"
+
+# LAYOUT AT FULL SIZE
+step cluster-layout make NUM_THREADS="$THREADS" cluster-ci
+step top-layout make NUM_THREADS="$THREADS" top-ci
+
+# EARLY SIGN-OFF ON THE PLACED DATABASES
+step cluster-early signoff run signoff/emu_cluster.toml -j "$THREADS" \
+    --early build/emu_cluster/place/emu_cluster.def --out "$LOG_DIR/signoff-cluster-early"
+step top-early signoff run signoff/emu_top.toml -j "$THREADS" \
+    --early build/emu_top/place/emu_top.def --out "$LOG_DIR/signoff-top-early"
+
+# FLOORPLAN AND SCAN TARGETS
+step cluster-floorplan make cluster-check-floorplan
+step top-floorplan make top-check-floorplan
+
+# EQUIVALENCE OF THE LAST NETLIST
+step cluster-equivalence make cluster-equivalence
+step top-equivalence make top-equivalence
+
+echo
+if ((failed)); then
+    echo "failed steps: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+((failed == 0))
