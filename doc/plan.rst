@@ -81,7 +81,9 @@ LOCAL_DEPTH to 59           the read is made (with any SRU side effect) and the 
 63                          no read
 ==========================  ==============================================
 
-LOCAL_DEPTH is a parameter of ``emu_cluster`` (12 to 40). The issue unit
+LOCAL_DEPTH is a parameter of ``emu_cluster`` (12 to 40), set to 37 at the
+first synthesis to bring the cluster nearest its planned 22,700 cells (see
+Budgets). The issue unit
 does not know it and treats every gr_dst below 60 as an entry. The file has
 no reset, so an entry is undefined after a core reset until it is written. A slot
 with op0_dst, op1_dst and gr_dst at 63 and gw_valid at 0 does nothing, but it
@@ -266,6 +268,10 @@ cycle in which a bundle is in the dispatch register.
    reserved, is smaller than the bundle's writes of 0x7FE.
 5. Empty cycles are still owed to an earlier bundle.
 
+A bundle uses at most eight stimulus words and four response pushes, which
+fit the 16-word stimulus FIFO and the 8-word response FIFO, so rules 3 and 4
+can always be met once the DMA delivers and drains.
+
 Operands and destinations of entries that a bundle's own read fills are not
 hazards, because the fill comes after the bundle's operations. A held cycle is
 counted by the hold counter, and a hold for rule 3 sets the sticky
@@ -388,6 +394,22 @@ Throughput         512 lane evaluations a cycle at peak                       wo
 The top's IR share covers the current that its straps carry to the clusters.
 Sign-off adds each cluster's own power, from the cluster run, to each of its
 four instances at the top.
+
+Cell count and LOCAL_DEPTH
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The file depth moves the cluster's size most and the conflict rate, but not
+the peak rate. The first full-size synthesis of the cluster at the slow
+corner, with every register kept, gave these counts:
+
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+Depth  24      28      32      34      36      37      38      39      40
+Cells  15,888  18,172  20,101  21,136  22,197  22,786  22,794  23,702  23,620
+=====  ======  ======  ======  ======  ======  ======  ======  ======  ======
+
+Depth 37 comes nearest 22,700 (86 cells over), so LOCAL_DEPTH is 37. The top
+level's own logic came to about 12,300 cells in the same synthesis, against
+the estimate of 17,000. The record of these runs is in ``runs/``.
 
 Cluster port budgets
 ~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,6 @@
 // Evaluation cluster: op register, local net-word file, operand bypass and two evaluators.
 module emu_cluster #(
-  parameter int LOCAL_DEPTH = 32
+  parameter int LOCAL_DEPTH = 37
 ) (
   input  logic        clk,
   input  logic        rst_n,
