@@ -1,0 +1,70 @@
+include = "signoff/emu_top.limits.toml"
+design = "designs/emu_top.json"
+patience = 4
+
+[files]
+synth = "build/emu_top/synth/emu_top.v"
+def = "build/emu_top/final/emu_top.def"
+gds = "build/emu_top/final/emu_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emu_top.sdc"]
+vars = { EMU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emu_top.sdc"]
+vars = { EMU_MODE = "shift" }
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "emu_cluster"
+lef = "build/emu_cluster/views/emu_cluster.lef"
+gds = "build/emu_cluster/final/emu_cluster.gds"
+lib = { slow = "build/emu_cluster/views/emu_cluster_ss_100C_1v60.lib", typical = "build/emu_cluster/views/emu_cluster_tt_025C_1v80.lib", fast = "build/emu_cluster/views/emu_cluster_ff_n40C_1v95.lib" }
+report = "build/signoff/emu_cluster/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's chain segments stitched after the floorplan"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through u_core_rst and u_apb_rst"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan mode the synchronizers pass the raw pins, which the tester holds inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.req"]
+reason = "APB request level, taken into clk by u_csr.u_sync_req"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.ack", "u_csr.core_up"]
+reason = "core acknowledge and core-ready levels, taken into pclk by u_csr.u_sync_ack and u_csr.u_sync_core_up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.req_index", "u_csr.req_write", "u_csr.req_wdata"]
+reason = "held in pclk registers while the request is high; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata", "u_csr.ack_error"]
+reason = "held in clk registers while the acknowledge is high; the APB side reads them only after its synchronized acknowledge"
