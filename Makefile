@@ -27,9 +27,10 @@ cluster_BLACKBOXES :=
 cluster_MACRO_LEFS :=
 cluster_MACRO_LIBS :=
 cluster_NEEDS :=
-cluster_VIEW_STAGE ?= place
-cluster_CI_STAGE ?= place
+cluster_VIEW_STAGE ?= final
+cluster_CI_STAGE ?= final
 cluster_CLOCKS := clk
+cluster_PICTURE_STAGE := final
 cluster_MACRO_GDS :=
 cluster_GDS_NEEDS :=
 
@@ -41,8 +42,9 @@ top_BLACKBOXES := emu_cluster
 top_MACRO_LEFS := $(MACROS)/$(SRAM).lef $(CLUSTER_VIEWS)/emu_cluster.lef
 top_MACRO_LIBS := $(MACROS)/$(SRAM).lib $(CLUSTER_VIEWS)/emu_cluster_CORNER.lib
 top_NEEDS := $(MACROS)/stamp $(CLUSTER_VIEWS)/stamp
-top_CI_STAGE ?= floorplan
+top_CI_STAGE ?= place
 top_CLOCKS := clk pclk
+top_PICTURE_STAGE := place
 top_MACRO_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(BUILD)/emu_cluster/final/emu_cluster.gds
 top_GDS_NEEDS := $(BUILD)/emu_cluster/final/stamp
 
@@ -85,14 +87,29 @@ GDS_CELLS := $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds
 gds = klayout -zz -r flow/gds.py -rd design=$(2)/$($(1)_NAME).def -rd out=$(2)/$($(1)_NAME).gds -rd map=$(GDS_MAP) \
   -rd lefs="$(GDS_LEFS) $($(1)_MACRO_LEFS)" -rd cell_gds="$(GDS_CELLS) $($(1)_MACRO_GDS)" > $(2)/gds.out 2>&1
 
+# PICTURES
+# A PNG 800 pixels wide of the level's placement, drawn by KLayout
+# from the DEF of the stage named by LEVEL_PICTURE_STAGE. Only the boxes of
+# the cells and macros are drawn (the clock tree and clock gates in their
+# own colour), so that neither wires nor the supply grid cover them.
+PICTURE_LEAVE_OUT := sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_
+PICTURE_CLOCK := ^clk(buf|load)|__sdlclkp_
+picture = klayout -zz -r flow/picture.py -rd design=$(2)/$($(1)_NAME).def -rd out=$(3)/$($(1)_NAME).png \
+  -rd lefs="$(filter-out %.tlef,$(GDS_LEFS))" -rd macro_lefs="$($(1)_MACRO_LEFS)" \
+  -rd leave_out='$(PICTURE_LEAVE_OUT)' -rd clock_cells='$(PICTURE_CLOCK)' > $(3)/picture.out 2>&1
+
 result_synth = $(BUILD)/$(1)/synth/$(1).v
 result_layout = $(BUILD)/$(1)/$(2)/$(1).odb
 
 # $(call run_stage,NAME,SETTINGS,COMMAND,INPUTS) runs COMMAND unless the
-# stamp beside the stage's results matches the settings and inputs.
+# stamp beside the stage's results matches the settings, the command as make
+# expands it, and the inputs. The command counts, so that an edited recipe
+# reruns its stage.
+quote = '$(subst ','\'',$(1))'
+
 define run_stage
 	@mkdir -p $(@D)
-	@if flow/stamp.sh check $@ "$(2)" $(4); then \
+	@if flow/stamp.sh check $@ $(call quote,$(2) :: $(3)) $(4); then \
 	  echo "$(1): up to date"; \
 	else \
 	  rm -f $@; \
@@ -100,7 +117,7 @@ define run_stage
 	  start=$$(date +%s); \
 	  if ( $(3) ) > $(@D)/run.out 2>&1; then \
 	    echo "$$(( $$(date +%s) - start ))" > $(@D)/seconds; \
-	    flow/stamp.sh write $@ "$(2)" $(4); \
+	    flow/stamp.sh write $@ $(call quote,$(2) :: $(3)) $(4); \
 	    echo "$(1): done in $$(cat $(@D)/seconds) s"; \
 	  else \
 	    tail -n 30 $(@D)/run.out; \
@@ -143,16 +160,15 @@ $(1)-final: $(BUILD)/$($(1)_NAME)/final/stamp
 $(BUILD)/$($(1)_NAME)/final/stamp: $(BUILD)/$($(1)_NAME)/route/stamp $($(1)_GDS_NEEDS) FORCE
 	$$(call run_stage,$($(1)_NAME) final,$$(EMU_MODE) $$($(1)_PARAMS) $$(EMU_SETTINGS),$$(call layout_env,$(1),final) $$(call layout,flow/lib/final.tcl,$$(@D)/final.log) && $$(call gds,$(1),$$(@D)),$$(final_SCRIPTS) flow/gds.py $$(call level_files,$($(1)_NAME),final) $$($(1)_SDC) $$($(1)_MACRO_GDS) $$(call result_layout,$($(1)_NAME),route))
 
-$(1)-picture: $(BUILD)/$($(1)_NAME)/place/$($(1)_NAME).png
-$(BUILD)/$($(1)_NAME)/place/$($(1)_NAME).png: $(BUILD)/$($(1)_NAME)/place/stamp flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen EMU_DEF=$(BUILD)/$($(1)_NAME)/place/$($(1)_NAME).def EMU_PNG=$$@ \
-	  EMU_MACRO_LEFS="$($(1)_MACRO_LEFS)" openroad -no_init -exit flow/picture.tcl > $(BUILD)/$($(1)_NAME)/place/picture.out 2>&1
+$(1)-picture: $(BUILD)/$($(1)_NAME)/picture/stamp
+$(BUILD)/$($(1)_NAME)/picture/stamp: $(BUILD)/$($(1)_NAME)/$($(1)_PICTURE_STAGE)/stamp FORCE
+	$$(call run_stage,$($(1)_NAME) picture,$($(1)_PICTURE_STAGE),$$(call picture,$(1),$(BUILD)/$($(1)_NAME)/$($(1)_PICTURE_STAGE),$$(@D)),flow/picture.py flow/stamp.sh $(BUILD)/$($(1)_NAME)/$($(1)_PICTURE_STAGE)/$($(1)_NAME).def)
 
 $(1)-ci: $(1)-$($(1)_CI_STAGE)
 
 $(1)-equivalence: $(BUILD)/$($(1)_NAME)/equivalence/stamp
 $(BUILD)/$($(1)_NAME)/equivalence/stamp: $(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/stamp FORCE
-	$$(call run_stage,$($(1)_NAME) equivalence,$($(1)_CI_STAGE),$$(call equivalence,$$(@D)/work,$($(1)_NAME),$(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/$($(1)_NAME).v,$(BUILD)/$($(1)_NAME)/synth/stages,$$(call liberty_at,$(1),$(SETUP_CORNER)),$($(1)_BLACKBOXES),$($(1)_CLOCKS),$($(1)_RTL)),$$(COMMON) $$($(1)_RTL) $(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/$($(1)_NAME).v)
+	$$(call run_stage,$($(1)_NAME) equivalence,$($(1)_CI_STAGE),$$(call equivalence,$$(@D)/work,$($(1)_NAME),$(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/$($(1)_NAME).v,$(BUILD)/$($(1)_NAME)/synth/stages,$$(abspath $$(call liberty_at,$(1),$(SETUP_CORNER))),$($(1)_BLACKBOXES),$($(1)_CLOCKS),$($(1)_RTL)),$$(COMMON) $$($(1)_RTL) $$(call liberty_at,$(1),$(SETUP_CORNER)) $(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/$($(1)_NAME).v)
 
 .PHONY: $(foreach stage,synth floorplan place cts route final picture ci equivalence,$(1)-$(stage))
 endef

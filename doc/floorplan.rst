@@ -34,32 +34,72 @@ LEF views, so the figures below follow the cluster abstract of the run.
   +-----------------------+------------------------+-----------------------+
                south edge: dma_* within the hub's width
 
+Cluster outline
+---------------
+
+The cluster is sized for a placed utilization of 58%, the share of its core
+that the cells and taps take once placement has repaired the netlist. This
+is the utilization that sign-off reports. ``core_from_cell_area`` takes the
+cell area after the scan swap, multiplies it by an allowance for the taps
+and for the buffers and larger cells of repair, and divides by the
+utilization:
+
+  core area = 216,863 um2 x 1.135 / 0.58 = 424,378 um2
+
+The allowance (``placement_allowance``) is read off placements of the
+cluster, as the placed area of cells and taps over the cell area after the
+scan swap:
+
+=====  ===========  ===========  ==========  ==========  =========
+Depth  Scan cells   Core         Floorplan   Placed      Allowance
+       (um2)        (um2)        util. (%)   util. (%)
+=====  ===========  ===========  ==========  ==========  =========
+32     192,660      385,845      51.9        56.2        1.126
+32     192,660      348,837      57.3        62.1        1.124
+32     192,660      323,230      61.6        66.6        1.117
+32     192,660      299,913      66.3        71.5        1.113
+37     216,863      417,900      53.9        58.9        1.135
+37     216,863      425,533      53.0        57.8        1.134
+=====  ===========  ===========  ==========  ==========  =========
+
+At depth 37 the taps add 4.0% to the scan netlist and repair 9.4 to 9.8%.
+The first depth-37 run used 1.12 and placed at 58.9%. With 1.135 the core
+rounds to 179 rows of 1900 sites (874.00 x 486.88 um, die 882.14 x
+496.32 um, aspect 0.56), 0.3% more than asked, and places at 57.8%.
+
+The utilization was set by routing. At depth 32 the cluster placed at 71.5%
+did not route on met1 to met4: global routing overflowed over 98% of the
+core and stopped. Placed at 62.1% it routed without a violation. At 58%
+the clock tree and the repairs on the global routes bring the final
+utilization to 62.0%, and the router finishes with no violation and every
+net routed.
+
 Outline
 -------
 
-With the cluster abstract of the placed cluster (743.22 x 417.44 um) the
+With the abstract of the routed cluster (882.14 x 496.32 um) the top's
 floorplan comes out as follows.
 
 ==========================  =====================================================
 Item                        Value
 ==========================  =====================================================
-Die                         2594.86 x 2437.12 um (6.32 mm2), aspect 1.065
+Die                         2594.86 x 2600.32 um (6.75 mm2), aspect 1.002
 Core                        4.14 um inside the die on the sides, 5.44 um at the
                             top and bottom (whole sites and rows)
 Side width                  953.12 um, set by the SRAM block and its channel
 Hub                         680.34 um, x 957.26 to 1637.60
-Bank rows                   bottoms at y 483.80 (banks 1, 3) and 1270.40 (0, 2)
-Cluster channels            60.9 um (south), 60.7 um (north)
-Macros                      3.52 mm2, 56% of the core
-Placed cells                0.21 mm2, 8% of the core left free by the macros
+Bank rows                   bottoms at y 566.60 (banks 1, 3) and 1353.20 (0, 2)
+Cluster channels            64.8 um (south), 62.3 um (north)
+Macros                      4.03 mm2, 60% of the core
+Placed cells                0.23 mm2, 8% of the core left free by the macros
 ==========================  =====================================================
 
 Each side is as wide as its cluster or as its SRAM block with the die-edge
 channel, whichever is wider: 60 + 2 x 416.54 + 60 = 953.08 um, rounded up to
-a whole site. The height is two clusters, two cluster channels, two bank
-rows and the row gap. With the planned 900 x 500 um cluster the width stays
-the same and the die grows to about 2595 x 2603 um, aspect 1.003. The
-outline limit of 1.3:1 holds for any cluster between the two.
+a whole site. The cluster is narrower, so the SRAM block sets the width. The
+height is two clusters, two cluster channels, two bank rows and the row
+gap, 2 x 496.32 + 1607.7 um. The outline limit of 1.3:1 holds for any
+cluster up to about 950 um wide and 880 um tall.
 
 The top is sized by its wires, not its cells. The logic of the top fills a
 small part of the hub, and the rest of the hub and the channels carry the
@@ -230,7 +270,7 @@ met5        1.6 um     a pair every 41.4 um        whole die, supply pins of the
   cross them and join them in the cluster's macro grid.
 - The SRAM supplies connect to VPWR and VGND (``macro_supplies``).
 
-``check_power_grid`` finds both nets whole with the placed cluster's
+``check_power_grid`` finds both nets whole with the routed cluster's
 abstract. The static drop is left to sign-off, with 6 mW for each SRAM
 (an estimate, since the SRAM has a typical view only).
 
@@ -276,36 +316,76 @@ that much. After the tree is built the script compares the SRAM clock
 arrivals with the registers' and stops the stage if they lie outside the
 registers' spread widened by the skew bound.
 
-The views of the cluster come from its placement so far. With copies of them
-that carry a built tree (1.2 ns insertion and 30 fF on clk), the tree of the
-placed top gives these arrivals at ss_100C_1v60:
+The views of the cluster come from its final stage. The cluster's own tree
+has an insertion of 2.92 ns at ss_100C_1v60 by its view (2.80 to 2.88 ns at
+its clock tree stage), and its clk pin loads 10.8 fF. The tree of the placed
+top then gives these arrivals at ss_100C_1v60:
 
 ==============  =====  =====================
 Sinks           Pins   Clock arrives (ns)
 ==============  =====  =====================
-registers       4092   3.88 to 4.02
-SRAM clocks     16     3.91 to 4.05
-cluster pins    4      2.64 to 2.74
+registers       4092   5.68 to 5.86
+SRAM clocks     16     5.71 to 5.89
+cluster pins    4      2.71 to 2.77
 ==============  =====  =====================
 
-The cluster pins arrive 1.2 ns early, so the cluster's registers line up
-with the top's, and the insertion stays under the 6.0 ns budget. The views
-of the placed cluster (no tree, 1.8 pF on clk) give a top tree of 23 levels
-with a 2.6 ns edge at the cluster pins, so the top needs the cluster's views
-from its clock tree stage or later.
+The cluster pins arrive 2.9 ns early, so the cluster's registers line up
+with the top's. The insertion of 5.89 ns stays under the 6.0 ns budget by
+0.11 ns only. The cluster's tree is 1.7 ns longer than the 1.2 ns that the
+budget planned for it, with eight levels of buffers and its 37 clock gates
+1.1 ns down the tree, and the top's registers wait for it. The views of the placed
+cluster (no tree, 1.8 pF on clk) gave a top tree of 23 levels with a 2.6 ns
+edge at the cluster pins, so the top needs the cluster's views from its
+clock tree stage or later.
+
+Core reset
+----------
+
+The synchronized core reset loads the reset pins of 445 flops of the top
+and the rst_n pins of the four clusters, which stand in the corners of the
+die, each 1.5 mm of wire from the middle of the hub. After the timed global
+placement ``reset_tree.tcl`` takes out the buffers that placement put on the
+net, moves the synchronizer ``u_core_rst`` with its scan bypass mux to the
+middle of the hub, and gives each cluster pin a buffer of its own there and
+the flops one more. Repair then buffers the four branches as plain long
+wires, and builds the fanout tree of the flops on the fifth.
+
+In the flow mode of the constraints ``scan_mode`` is free, with 4.0 ns of
+input delay, and its path through the bypass mux to the cluster pins is the
+longest of the reset. The pin lies on the west edge, so the path is at
+least 2.8 mm long whichever place the mux takes. In the functional mode the
+path starts at the synchronizer's second stage.
+
+================================  =======================  ==============
+Path (ss_100C_1v60)               Before                   After
+================================  =======================  ==============
+scan_mode to a cluster rst_n,     -0.483 ns (u_cluster2)   +0.062 ns
+placed, flow mode                                          (u_cluster1)
+u_core_rst to a cluster rst_n,    +2.99 ns                 +2.65 ns
+placed, func mode
+u_core_rst to a cluster rst_n,    -1.9 ns (views of the    +2.31 ns
+after the tree, func mode         placed cluster)
+================================  =======================  ==============
+
+Before the change the mux stood in the west row gap beside the scan pins,
+700 um from the synchronizer, and one chain of repair buffers served the
+flops and the clusters together.
 
 What was run
 ------------
 
-- The floorplan and placement stages of the flow on the synthesized top
-  (12,343 cells) with the views of the placed cluster: macros legal and
-  fixed, both supply nets whole, pins on their edges, ``check_placement``
-  clean.
-- A placement with ``sram_drivers.tcl`` and a global route of it, for the
-  hub width, the dout1 loads and the address slews above.
-- The clock tree stage, once with the placed cluster's views and once with
-  the copies that carry a built tree.
+- The cluster at LOCAL_DEPTH 37 through all stages and its views, from the
+  final stage.
+- The floorplan and placement stages of the top (12,343 cells) with the
+  final cluster's views: macros legal and fixed, both supply nets whole,
+  pins on their edges, scan chains stitched, ``check_placement`` clean.
+  The placed setup slack is +0.062 ns in the flow mode and +0.020 ns in the
+  functional mode.
+- The clock tree stage of the top once, for the arrivals above.
+- Earlier, a placement with ``sram_drivers.tcl`` and a global route of it,
+  for the hub width, the dout1 loads and the address slews above, with the
+  placed cluster's views.
 
-Not run yet: detailed routing of the top, the bus plan against a routed top,
-and sign-off. The reset from ``u_core_rst`` reaches the cluster rst_n pins
-up to 1.9 ns late after the tree, which the reset tree must still close.
+Not run yet: routing of the top, the bus plan against a routed top, and
+sign-off. After the tree the top misses setup in the flow mode by 1.94 ns,
+on paths from ``scan_en`` to the pclk flops under the clk to pclk bound.

@@ -6,6 +6,10 @@ synth = "build/emu_cluster/synth/emu_cluster.v"
 def = "build/emu_cluster/final/emu_cluster.def"
 gds = "build/emu_cluster/final/emu_cluster.gds"
 
+# The bench is the top's, so the SRAM model of the store is needed to build it.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/emu_cluster.sdc"]

@@ -15,6 +15,7 @@ source flow/emu_top/pdn.tcl
 
 # PLACEMENT
 source flow/emu_top/sram_drivers.tcl
+source flow/emu_top/reset_tree.tcl
 
 # SCAN
 # Chain 4c+i runs through a segment of the top's clk flops into chain i of

@@ -5,6 +5,7 @@ set macro_lefs $::env(EMU_MACRO_LEFS)
 set macro_libs $::env(EMU_MACRO_LIBS)
 set stage_dir $build/$::env(EMU_STAGE)
 file mkdir $stage_dir
+set_thread_count $::env(NUM_THREADS)
 
 source flow/lib/platform.tcl
 source flow/lib/settings.tcl

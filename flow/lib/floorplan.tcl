@@ -6,6 +6,11 @@ source flow/lib/scan.tcl
 read_netlist $build/synth/$level.v
 read_constraints
 
+# SCAN FLOPS
+# The flops are swapped before the outline, so that a core sized from the
+# cell area counts the scan twins.
+scan_swap
+
 # OUTLINE, MACROS AND PINS
 source flow/$level/floorplan.tcl
 set_layers
@@ -13,9 +18,6 @@ set_layers
 # TAPS
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $endcap_cell \
   -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-
-# SCAN FLOPS
-scan_swap
 
 # POWER GRID
 connect_supplies

@@ -1,10 +1,12 @@
 # CORE FROM CELL AREA
-# The core is sized from the area of the cells now in the design, before
-# scan, taps and repair. Rows and sites are given whole, so that nothing is
-# lost to snapping. Tracks follow at once, because pins need them.
-proc core_from_cell_area {utilization aspect margin} {
+# The core is sized for a placed utilization, from the area of the cells
+# after the scan swap. Taps and the repairs of placement add to that area by
+# the allowance, so the core is that area times the allowance over the
+# utilization. Rows and sites are given whole, so that nothing is lost to
+# snapping. Tracks follow at once, because pins need them.
+proc core_from_cell_area {utilization allowance aspect margin} {
   set area [cell_area]
-  set core [expr {$area * 100.0 / $utilization}]
+  set core [expr {$area * $allowance * 100.0 / $utilization}]
   set width [expr {sqrt($core / $aspect)}]
   set height [expr {$width * $aspect}]
 
@@ -19,8 +21,8 @@ proc core_from_cell_area {utilization aspect margin} {
   set rows [expr {int(round($height / $row_height))}]
   set sites [expr {int(round($width / $site_width))}]
 
-  puts [format "Outline: cells %.0f um2 at %.1f%% need %.0f um2, %d rows of %d sites (%.2f x %.2f um)" \
-    $area $utilization $core $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
+  puts [format "Outline: cells %.0f um2, placed %.0f um2 at %.1f%% need %.0f um2, %d rows of %d sites (%.2f x %.2f um)" \
+    $area [expr {$area * $allowance}] $utilization $core $rows $sites [expr {$sites * $site_width}] [expr {$rows * $row_height}]]
   initialize_floorplan -rows $rows -sites $sites -core_space $margin -site $::site
   make_tracks
 }

@@ -15,6 +15,16 @@ scan_stitch
 # TIMED PLACEMENT
 global_placement -timing_driven -skip_initial_place -density $place_density -random_seed $place_seed
 
+# LEVEL CELLS
+# A level may move and add cells on the timed placement, ahead of repair:
+# the cells at the SRAM pins and the branches of a reset tree.
+if {[llength [info procs place_sram_drivers]] > 0} {
+  place_sram_drivers
+}
+if {[llength [info procs place_reset_tree]] > 0} {
+  place_reset_tree
+}
+
 # REPAIR
 estimate_parasitics -placement
 repair_design

@@ -1,5 +1,10 @@
 # FLOORPLAN
-set core_utilization 58          ;# percent of the synthesized cell area
+set core_utilization 58          ;# placed utilization, percent of the core
+
+# Taps added 4.0% and the repairs of placement 9.4 to 9.8% to the cluster's
+# cells after the scan swap, at 53 to 54% of the core before placement.
+set placement_allowance 1.135    ;# placed cells and taps over the scan netlist
+
 set core_aspect 1.0              ;# core height over width
 set core_margin 4.0              ;# um from core to die on every side
 set routing_layers {met1 met5}
