@@ -95,6 +95,10 @@ set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[16]}]
 if {$emu_mode eq "flow"} {
     set_input_delay {*}$core_side -max 4.0 [get_ports {scan_en scan_mode}]
     set_input_delay {*}$core_side -min 0.0 [get_ports {scan_en scan_mode}]
+    # Flow mode only: both sign-off modes hold the scan controls constant,
+    # and their clk-based delay would otherwise meet the clk to pclk
+    # crossing bound at the pclk chain.
+    set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
 }
 
 # ASYNCHRONOUS RESETS

@@ -20,6 +20,29 @@ name = "shift"
 sdc = ["constraints/emu_cluster.sdc"]
 vars = { EMU_MODE = "shift" }
 
+# PORT BUDGETS
+# The cluster's share of each cycle at the hub, from the specification's
+# cluster port budgets. The first entry that matches a port binds.
+[[timing.port]]
+name = "gr_data*"
+input_ns = [0.0, 4.5]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 7.0]
+driver = "sky130_fd_sc_hd__buf_2"
+load_ff = 10
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -17,6 +17,33 @@ name = "shift"
 sdc = ["constraints/emu_top.sdc"]
 vars = { EMU_MODE = "shift" }
 
+# PORT BUDGETS
+# The specification's budgets bind in functional mode. Shift mode keeps the
+# same delays at its 40 ns period, and the scan ports get a quarter of the
+# period of their chain's clock each way.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
