@@ -53,3 +53,12 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/inputs && cp -r $(4) $(1)/inputs/stag
 comma := ,
 empty :=
 space := $(empty) $(empty)
+
+# CELL-LEVEL SIMULATION
+# $(call simulate_cells,SOURCES,MODELS,TOP,DEFINES,PLUSARGS) compiles and
+# runs in one step, in four states from an unknown start. MODELS are the
+# kit's cell and macro models, read only for the modules that the sources
+# use. DEFINES are NAME or NAME=VALUE. Specify blocks are left out, so that
+# cells switch in zero time, or after the flops' UNIT_DELAY.
+simulate_cells = poppy sim --timescale 1ns/1ps -nospecify --threads $${NUM_THREADS} \
+  $(foreach define,$(4),-D$(define)) $(1) $(foreach model,$(2),-v $(model)) --top $(3) $(5)
