@@ -115,18 +115,12 @@ module emu_sru (
   logic [15:0] order_exp;
   logic [4:0]  order_count;
   logic [4:0]  assigned_count;
+  logic [15:0] in_head;                    // slot of in_entry, one-hot
+  logic [15:0] exp_head;                   // slot of exp_entry, one-hot
 
   logic [15:0] assigned_mask;
-  logic [15:0] in_slots;
-  logic [15:0] exp_slots;
-  logic [15:0] in_remove;
-  logic [15:0] exp_remove;
 
   assign assigned_mask = 16'((17'd1 << assigned_count) - 17'd1);
-  assign in_slots = assigned_mask & ~order_exp;
-  assign exp_slots = assigned_mask & order_exp;
-  assign in_remove = pop_in ? in_slots & (~in_slots + 16'd1) : '0;
-  assign exp_remove = pop_exp ? exp_slots & (~exp_slots + 16'd1) : '0;
 
   // The bundle in the dispatch register takes the next slots, inputs first
   logic [3:0]  assign_total;
@@ -140,29 +134,58 @@ module emu_sru (
   assign exp_after = assigned_mask & order_exp | ~assigned_mask & ~in_end_mask;
 
   // A word is assigned at least two edges before its first use, so the
-  // heads for the next cycle need only the slots assigned now.
-  logic [15:0] in_left;
-  logic [15:0] exp_left;
-  logic [15:0] in_next_first;
-  logic [15:0] exp_next_first;
+  // heads for the next cycle need only the slots assigned now, and a pop
+  // always finds its word at the registered head. Both candidates for each
+  // head come from registers and the pop only picks one, to keep the
+  // find-first chains off the path from the crossbar. A chain runs over all
+  // slots and is masked afterwards, which gives the same slot because
+  // assigned_mask covers the lowest ones.
+  logic [15:0] in_marks;
+  logic [15:0] in_rest;
+  logic [15:0] exp_rest;
+  logic [15:0] in_first;
+  logic [15:0] exp_first;
+  logic [15:0] in_second;
+  logic [15:0] exp_second;
+  logic [15:0] in_pick;
+  logic [15:0] exp_pick;
+
+  assign in_marks = ~order_exp;
+  assign in_rest = in_marks & ~in_head;
+  assign exp_rest = order_exp & ~exp_head;
+  assign in_first = assigned_mask & in_marks & (~in_marks + 16'd1);
+  assign exp_first = assigned_mask & order_exp & (~order_exp + 16'd1);
+  assign in_second = assigned_mask & in_rest & (~in_rest + 16'd1);
+  assign exp_second = assigned_mask & exp_rest & (~exp_rest + 16'd1);
+  assign in_pick = pop_in ? in_second : in_first;
+  assign exp_pick = pop_exp ? exp_second : exp_first;
+
+  logic [3:0]  in_first_entry;
+  logic [3:0]  exp_first_entry;
+  logic [3:0]  in_second_entry;
+  logic [3:0]  exp_second_entry;
   logic [3:0]  in_entry_next;
   logic [3:0]  exp_entry_next;
 
-  assign in_left = in_slots & ~in_remove;
-  assign exp_left = exp_slots & ~exp_remove;
-  assign in_next_first = in_left & (~in_left + 16'd1);
-  assign exp_next_first = exp_left & (~exp_left + 16'd1);
-
   always_comb begin
-    in_entry_next = '0;
-    exp_entry_next = '0;
+    in_first_entry = '0;
+    exp_first_entry = '0;
+    in_second_entry = '0;
+    exp_second_entry = '0;
     for (int s = 0; s < STIM_DEPTH; s++) begin
-      in_entry_next = in_entry_next | (in_next_first[s] ? order_entry[s] : 4'd0);
-      exp_entry_next = exp_entry_next | (exp_next_first[s] ? order_entry[s] : 4'd0);
+      in_first_entry = in_first_entry | (in_first[s] ? order_entry[s] : 4'd0);
+      exp_first_entry = exp_first_entry | (exp_first[s] ? order_entry[s] : 4'd0);
+      in_second_entry = in_second_entry | (in_second[s] ? order_entry[s] : 4'd0);
+      exp_second_entry = exp_second_entry | (exp_second[s] ? order_entry[s] : 4'd0);
     end
   end
 
+  assign in_entry_next = pop_in ? in_second_entry : in_first_entry;
+  assign exp_entry_next = pop_exp ? exp_second_entry : exp_first_entry;
+
   // Squeeze out used slots and append the pushed word
+  logic [15:0] in_above;
+  logic [15:0] exp_above;
   logic [15:0] in_seen;
   logic [15:0] exp_seen;
   logic [15:0] shift_one;
@@ -172,17 +195,31 @@ module emu_sru (
   logic [4:0]  order_count_next;
   logic [3:0]  entry_ext [STIM_DEPTH + 2];
   logic [17:0] exp_ext;
+  logic [17:0] in_pick_ext;
+  logic [17:0] exp_pick_ext;
   logic [3:0]  entry_next [STIM_DEPTH];
   logic [15:0] exp_next;
+  logic [15:0] in_head_next;
+  logic [15:0] exp_head_next;
 
-  assign in_seen = ~(in_remove - 16'd1);
-  assign exp_seen = ~(exp_remove - 16'd1);
+  // Slots at and above each head
+  always_comb begin
+    for (int s = 0; s < STIM_DEPTH; s++) begin
+      in_above[s] = |(in_head & (16'hFFFF >> (STIM_DEPTH - 1 - s)));
+      exp_above[s] = |(exp_head & (16'hFFFF >> (STIM_DEPTH - 1 - s)));
+    end
+  end
+
+  assign in_seen = pop_in ? in_above : '0;
+  assign exp_seen = pop_exp ? exp_above : '0;
   assign shift_one = in_seen | exp_seen;
   assign shift_two = {in_seen[15], in_seen[15:1]} & {exp_seen[15], exp_seen[15:1]};
   assign pop_count = {1'b0, pop_in} + {1'b0, pop_exp};
   assign push_slot = order_count - {3'd0, pop_count};
   assign order_count_next = push_slot + {4'd0, stim_push};
   assign exp_ext = {2'b00, exp_after};
+  assign in_pick_ext = {2'b00, in_pick};
+  assign exp_pick_ext = {2'b00, exp_pick};
 
   always_comb begin
     for (int s = 0; s < STIM_DEPTH; s++) begin
@@ -197,12 +234,18 @@ module emu_sru (
       if (shift_two[s]) begin
         entry_next[s] = entry_ext[s + 2];
         exp_next[s] = exp_ext[s + 2];
+        in_head_next[s] = in_pick_ext[s + 2];
+        exp_head_next[s] = exp_pick_ext[s + 2];
       end else if (shift_one[s]) begin
         entry_next[s] = entry_ext[s + 1];
         exp_next[s] = exp_ext[s + 1];
+        in_head_next[s] = in_pick_ext[s + 1];
+        exp_head_next[s] = exp_pick_ext[s + 1];
       end else begin
         entry_next[s] = entry_ext[s];
         exp_next[s] = exp_ext[s];
+        in_head_next[s] = in_pick_ext[s];
+        exp_head_next[s] = exp_pick_ext[s];
       end
       if (stim_push && push_slot == 5'(s)) begin
         entry_next[s] = free_entry;
@@ -215,6 +258,8 @@ module emu_sru (
       order_entry[s] <= entry_next[s];
     end
     order_exp <= exp_next;
+    in_head <= in_head_next;
+    exp_head <= exp_head_next;
     in_entry <= in_entry_next;
     exp_entry <= exp_entry_next;
   end
