@@ -150,7 +150,7 @@ module emu_csr (
         waiting <= 1'b0;
       end
       apb_pready <= done;
-      apb_pslverr <= done_error;
+      apb_pslverr <= done && done_error;
     end
   end
 
@@ -175,6 +175,8 @@ module emu_csr (
   logic        stim_wait;
   logic [31:0] bundles;
   logic [31:0] holds;
+  logic        bundles_low_full;           // bundles[15:0] is all ones
+  logic        holds_low_full;             // holds[15:0] is all ones
 
   emu_sync u_sync_req (
     .clk   (clk),
@@ -226,27 +228,44 @@ module emu_csr (
     end
   end
 
-  // Core registers; an APB write wins over a count in the same cycle
+  // Core registers; an APB write wins over a count in the same cycle.
+  // The counters add in 16-bit halves to keep the carry chain short. The
+  // upper half counts on a registered flag that the lower half is all ones,
+  // which keeps the count exact in every cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stim_wait <= 1'b0;
       bundles <= '0;
       holds <= '0;
+      bundles_low_full <= 1'b0;
+      holds_low_full <= 1'b0;
     end else begin
       if (stat_stim_wait) begin
         stim_wait <= 1'b1;
       end else if (perform && req_write && req_index == REG_STATUS && req_wdata[1]) begin
         stim_wait <= 1'b0;
       end
+
       if (perform && req_write && req_index == REG_BUNDLES) begin
         bundles <= req_wdata;
+        bundles_low_full <= &req_wdata[15:0];
       end else if (stat_dispatch) begin
-        bundles <= bundles + 32'd1;
+        bundles[15:0] <= bundles[15:0] + 16'd1;
+        bundles_low_full <= bundles[15:0] == 16'hFFFE;
+        if (bundles_low_full) begin
+          bundles[31:16] <= bundles[31:16] + 16'd1;
+        end
       end
+
       if (perform && req_write && req_index == REG_HOLDS) begin
         holds <= req_wdata;
+        holds_low_full <= &req_wdata[15:0];
       end else if (stat_hold) begin
-        holds <= holds + 32'd1;
+        holds[15:0] <= holds[15:0] + 16'd1;
+        holds_low_full <= holds[15:0] == 16'hFFFE;
+        if (holds_low_full) begin
+          holds[31:16] <= holds[31:16] + 16'd1;
+        end
       end
     end
   end
