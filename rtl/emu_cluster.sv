@@ -326,47 +326,59 @@ module emu_cluster #(
   assign scan_out = '0;
 
   // LATENCY CHECKS
-  // The checks sample rst_n in disable iff, which the linter takes for a
-  // synchronous use of an asynchronous reset.
+  // A check that looks back over several edges applies only when rst_n was
+  // high at all of them, because a core reset in the window cancels the
+  // request. In scan mode the reset is the raw pin, whose pulse can fall
+  // between two edges where no sample sees it, so the checks are off. The
+  // linter takes these samples of rst_n for a synchronous use of the
+  // asynchronous reset.
   /* verilator lint_off SYNCASYNCNET */
 
   // A read with delay k leaves in cycle 3+k and in no other cycle. Its word
   // is taken four edges after the launch edge, into the fill register, M,
   // F0, F1 or an operand register, or it is dropped.
   for (genvar k = 0; k < 4; k++) begin : g_read_check
-    read_launch: assert property (@(posedge clk) disable iff (!rst_n)
-      $past(read_present && read_delay == 2'(k), k + 1) |-> gr_req_valid);
+    read_launch: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+      $past(read_present && read_delay == 2'(k), k + 1)
+      && $past(rst_n, 1) && (k < 1 || $past(rst_n, 2))
+      && (k < 2 || $past(rst_n, 3)) && (k < 3 || $past(rst_n, 4))
+      |-> gr_req_valid);
   end
 
-  read_launch_source: assert property (@(posedge clk) disable iff (!rst_n)
+  read_launch_source: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     gr_req_valid |-> $past(read_present && read_delay == 2'd0, 1)
                   || $past(read_present && read_delay == 2'd1, 2)
                   || $past(read_present && read_delay == 2'd2, 3)
                   || $past(read_present && read_delay == 2'd3, 4));
 
-  read_one_waiting: assert property (@(posedge clk) disable iff (!rst_n)
+  read_one_waiting: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     read_present |-> read_wait == 2'd0);
 
-  read_return: assert property (@(posedge clk) disable iff (!rst_n)
-    $past(gr_req_valid, 3) |-> ret_valid[2]);
+  read_return: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+    $past(gr_req_valid, 3) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) |-> ret_valid[2]);
 
-  read_return_source: assert property (@(posedge clk) disable iff (!rst_n)
+  read_return_source: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     ret_valid[2] |-> $past(gr_req_valid, 3));
 
-  read_fill: assert property (@(posedge clk) disable iff (!rst_n)
+  read_fill: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     $past(ret_fill) |-> fill_valid && fill_word == $past(gr_data));
 
-  read_mask: assert property (@(posedge clk) disable iff (!rst_n)
+  read_mask: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     $past(ret_mask) |-> lane_mask == $past(gr_data));
 
   // A write with delay k leaves in cycle 5+k and in no other cycle, with
   // op1's result of cycle 4.
   for (genvar k = 0; k < 6; k++) begin : g_write_check
-    write_launch: assert property (@(posedge clk) disable iff (!rst_n)
-      $past(op_valid && op_slot[84] && op_delay[4:2] == 3'(k), k + 3) |-> gw_valid);
+    write_launch: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
+      $past(op_valid && op_slot[84] && op_delay[4:2] == 3'(k), k + 3)
+      && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3)
+      && (k < 1 || $past(rst_n, 4)) && (k < 2 || $past(rst_n, 5))
+      && (k < 3 || $past(rst_n, 6)) && (k < 4 || $past(rst_n, 7))
+      && (k < 5 || $past(rst_n, 8))
+      |-> gw_valid);
   end
 
-  write_launch_source: assert property (@(posedge clk) disable iff (!rst_n)
+  write_launch_source: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     gw_valid |-> $past(op_valid && op_slot[84] && op_delay[4:2] == 3'd0, 3)
               || $past(op_valid && op_slot[84] && op_delay[4:2] == 3'd1, 4)
               || $past(op_valid && op_slot[84] && op_delay[4:2] == 3'd2, 5)
@@ -374,13 +386,13 @@ module emu_cluster #(
               || $past(op_valid && op_slot[84] && op_delay[4:2] == 3'd4, 7)
               || $past(op_valid && op_slot[84] && op_delay[4:2] == 3'd5, 8));
 
-  write_delay_range: assert property (@(posedge clk) disable iff (!rst_n)
+  write_delay_range: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     (op_valid && op_slot[84]) |-> op_delay[4:2] <= 3'd5);
 
-  write_one_waiting: assert property (@(posedge clk) disable iff (!rst_n)
+  write_one_waiting: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     ex_store |-> store_wait == 3'd0);
 
-  write_data: assert property (@(posedge clk) disable iff (!rst_n)
+  write_data: assert property (@(posedge clk) disable iff (!rst_n || scan_mode)
     $past(ex_store) |-> gw_data == $past(result[1]));
 
   /* verilator lint_on SYNCASYNCNET */
