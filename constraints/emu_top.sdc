@@ -93,12 +93,15 @@ set_input_delay {*}$apb_side -min 0.0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_side -max [expr {$pclk_period / 4.0}] [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_side -min 0.0 [get_ports {scan_out[16]}]
 if {$emu_mode eq "flow"} {
-    set_input_delay {*}$core_side -max 4.0 [get_ports {scan_en scan_mode}]
-    set_input_delay {*}$core_side -min 0.0 [get_ports {scan_en scan_mode}]
-    # Flow mode only: both sign-off modes hold the scan controls constant,
-    # and their clk-based delay would otherwise meet the clk to pclk
-    # crossing bound at the pclk chain.
-    set_false_path -from [get_ports {scan_en scan_mode}] -to [get_clocks pclk]
+    set_input_delay {*}$core_side -max 4.0 [get_ports scan_en]
+    set_input_delay {*}$core_side -min 0.0 [get_ports scan_en]
+    # Flow mode only: scan_mode is a static select that the tester sets
+    # before any clock runs, so the layout times the functional reset path.
+    set_case_analysis 0 [get_ports scan_mode]
+    # Flow mode only: both sign-off modes hold scan_en constant, and its
+    # clk-based delay would otherwise meet the clk to pclk crossing bound at
+    # the pclk chain.
+    set_false_path -from [get_ports scan_en] -to [get_clocks pclk]
 }
 
 # ASYNCHRONOUS RESETS
