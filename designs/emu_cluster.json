@@ -51,7 +51,8 @@
       "+test=bypass +seed=6",
       "+test=apb +seed=7",
       "+test=reset_core +seed=8",
-      "+test=reset_apb +seed=9"
+      "+test=reset_apb +seed=9",
+      "+test=reset_short +seed=12"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

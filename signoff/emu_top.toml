@@ -2,10 +2,13 @@ include = "signoff/emu_top.limits.toml"
 design = "designs/emu_top.json"
 patience = 4
 
+[vars]
+build = "build"   # another build folder: -D build=FOLDER
+
 [files]
-synth = "build/emu_top/synth/emu_top.v"
-def = "build/emu_top/final/emu_top.def"
-gds = "build/emu_top/final/emu_top.gds"
+synth = "$build/emu_top/synth/emu_top.v"
+def = "$build/emu_top/final/emu_top.def"
+gds = "$build/emu_top/final/emu_top.gds"
 
 [[mode]]
 name = "func"
@@ -47,13 +50,13 @@ output_ns = [0.0, 8.0]
 # MACROS
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "emu_cluster"
-lef = "build/emu_cluster/views/emu_cluster.lef"
-gds = "build/emu_cluster/final/emu_cluster.gds"
-lib = { slow = "build/emu_cluster/views/emu_cluster_ss_100C_1v60.lib", typical = "build/emu_cluster/views/emu_cluster_tt_025C_1v80.lib", fast = "build/emu_cluster/views/emu_cluster_ff_n40C_1v95.lib" }
+lef = "$build/emu_cluster/views/emu_cluster.lef"
+gds = "$build/emu_cluster/final/emu_cluster.gds"
+lib = { slow = "$build/emu_cluster/views/emu_cluster_ss_100C_1v60.lib", typical = "$build/emu_cluster/views/emu_cluster_tt_025C_1v80.lib", fast = "$build/emu_cluster/views/emu_cluster_ff_n40C_1v95.lib" }
 report = "build/signoff/emu_cluster/report.json"
 
 # SCAN
