@@ -1,0 +1,64 @@
+# BUS PLAN CHECK
+# The top's database of BUS_PLAN_STAGE is held to the tables of
+# doc/bus_plan.rst. Another stage can be tried, but the plan's figures come
+# from the routed top. The check builds nothing, so a missing database
+# fails it.
+BUS_PLAN_STAGE ?= final
+BUS_PLAN_THREADS ?= 4
+BUS := $(BUILD)/bus
+bus_plan_database = $(BUILD)/emu_top/$(BUS_PLAN_STAGE)/emu_top.odb
+bus_plan_env = NUM_THREADS=$(BUS_PLAN_THREADS) EMU_MACRO_LEFS="$(top_MACRO_LEFS)" EMU_MACRO_LIBS="$(top_MACRO_LIBS)" \
+  EMU_SDC=$(top_SDC)
+
+# $(call bus_plan,DATABASE,OUTPUT) runs the check and keeps its lines in
+# OUTPUT.out. Only a run that ends with its summary line can pass.
+bus_plan = $(bus_plan_env) EMU_CHECK_DB=$(1) $(call layout,scripts/bus_plan.tcl,$(2).log) > $(2).out 2>&1
+
+.PHONY: bus-plan-check bus-plan-measure bus-plan-faults
+bus-plan-check:
+	@mkdir -p $(BUS)
+	@$(call bus_plan,$(bus_plan_database),$(BUS)/check); status=$$?; \
+	  grep -E '^(PASS|FAIL) |^emu_top: ' $(BUS)/check.out || tail -n 20 $(BUS)/check.out; \
+	  [ $$status -eq 0 ] && grep -q '^emu_top: every check passed' $(BUS)/check.out
+
+# FIGURES
+# The same run with the timing of the functional mode, which prints the
+# measured figures of every bus for the plan's tables.
+bus-plan-measure:
+	@mkdir -p $(BUS)
+	@EMU_MODE=func BUS_PLAN_MEASURE=1 $(call bus_plan,$(bus_plan_database),$(BUS)/measure); \
+	  grep -E '^(MEASURED|EDGES|HUB) |^emu_top: ' $(BUS)/measure.out || { tail -n 20 $(BUS)/measure.out; exit 1; }
+
+# FAULTS
+# Each fault is written into a DEF copy of the database by
+# scripts/faults/bus_plan.tcl. The check must fail on the copy with the
+# checks named here, and with no other check that passes on the database
+# itself.
+BUS_FAULTS := moved-register=bank1_lo_dout/length+bank1_lo_dout/register_distance added-station=dispatch3/stations
+bus_failed = sed -n 's/^FAIL \([^:]*\):.*/\1/p' $(1) | tr '\n' ' '
+
+bus-plan-faults:
+	@mkdir -p $(BUS)/faults
+	@$(call bus_plan,$(bus_plan_database),$(BUS)/faults/base); \
+	  grep -q '^emu_top: ' $(BUS)/faults/base.out || { tail -n 20 $(BUS)/faults/base.out; echo "bus plan faults: no check on $(bus_plan_database)"; exit 1; }; \
+	  base=" $$($(call bus_failed,$(BUS)/faults/base.out))"; \
+	  [ "$$base" = " " ] || echo "base: fails on its own database too:$$base"; \
+	  missed=0; \
+	  for entry in $(BUS_FAULTS); do \
+	    fault=$${entry%%=*}; expected=" $$(echo $${entry#*=} | tr + ' ') "; out=$(BUS)/faults/$$fault; \
+	    if ! BUS_FAULT=$$fault BUS_FAULT_DEF=$$out.def $(bus_plan_env) EMU_CHECK_DB=$(bus_plan_database) \
+	        $(call layout,scripts/faults/bus_plan.tcl,$$out.inject.log) > $$out.inject.out 2>&1; then \
+	      echo "$$fault: not injected, see $$out.inject.out"; missed=$$((missed + 1)); continue; \
+	    fi; \
+	    grep '^Fault: ' $$out.inject.out; \
+	    $(call bus_plan,$$out.def,$$out) && { echo "$$fault: the check passed"; missed=$$((missed + 1)); }; \
+	    grep -q '^emu_top: ' $$out.out || { tail -n 20 $$out.out; echo "$$fault: the check did not run"; missed=$$((missed + 1)); continue; }; \
+	    for check in $$expected; do \
+	      grep -F "FAIL $$check:" $$out.out | sed "s|^|$$fault: |" | grep . || \
+	        { echo "$$fault: $$check did not fail"; missed=$$((missed + 1)); }; \
+	    done; \
+	    for check in $$($(call bus_failed,$$out.out)); do \
+	      case "$$expected$$base" in *" $$check "*) ;; *) echo "$$fault: $$check failed as well"; missed=$$((missed + 1));; esac; \
+	    done; \
+	  done; \
+	  echo "bus plan faults: $$missed missed"; [ $$missed -eq 0 ]
