@@ -151,7 +151,9 @@ proc collect_reset_loads {net polarity} {
 proc reset_branch {net name cell cells_name} {
   upvar $cells_name cells
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::cell_prefix$cell] $name]
+  # The buffer and its net need different names, because a netlist that
+  # flattens the two into one namespace cannot hold both.
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::cell_prefix$cell] ${name}_buffer]
   set branch [odb::dbNet_create $block $name]
   [repeater_input $inst] connect $net
   [repeater_output $inst] connect $branch
