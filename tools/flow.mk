@@ -13,7 +13,7 @@ layout = laypnr -exit -no_splash -log $(2) $(1)
 simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 
 # EQUIVALENCE
-# $(call equivalence,FOLDER,TOP,NETLIST,STAGES,LIBS,BLACKBOXES,CLOCKS,RTL)
+# $(call equivalence,FOLDER,TOP,NETLIST,STAGES,LIBS,BLACKBOXES,CLOCKS,RTL,CLAIM)
 # proves a layout netlist equal to the RTL with scan_en held at 0. The scan
 # outputs are left out of both designs, since the RTL ties them. The scan
 # inputs of hardened blocks are tied low in both, because the chains of the
@@ -22,6 +22,11 @@ simulate = poppy sim -f $(1) --top $(2) --seed $(3)
 # refuses inputs in its working folder and paths through links, so the
 # inputs are copied one folder below the real folder, and libraries are
 # given by absolute path.
+#
+# CLAIM is the checker's mode, replace by default: every power-up of the
+# netlist acts as one of the RTL. A level whose clock gates the layout copies
+# takes settled (the two agree after four clock ticks), because the latch of
+# each copy powers up on its own.
 block_scan_in = perl -0pi -e 's!\.scan_in\(\s*(\{[^}]*\}|[^()]*?)\s*\)!my $$c = $$1; my $$w = $$c =~ /^\{/ ? 1 + ($$c =~ tr/,//) : ($$c =~ /\[(\d+):(\d+)\]/ ? $$1 - $$2 + 1 : 1); ".scan_in($${w}\x27b0)"!ge'
 
 equivalence = rm -rf $(1) && mkdir -p $(1)/inputs && cp -r $(4) $(1)/inputs/stages && \
@@ -36,7 +41,7 @@ equivalence = rm -rf $(1) && mkdir -p $(1)/inputs && cp -r $(4) $(1)/inputs/stag
     "verilog_design1_top: '$(2)'" \
     "verilog_design2_top: '$(2)'" \
     "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(5),'$(lib)'))]" \
-    "mode: replace" \
+    "mode: $(or $(9),replace)" \
     "golden_x: free" \
     "coarse_cells: true" \
     "clock: [$(subst $(space),$(comma) ,$(foreach clock,$(7),'$(clock)'))]" \
