@@ -31,6 +31,7 @@ cluster_VIEW_STAGE ?= final
 cluster_CI_STAGE ?= final
 cluster_CLOCKS := clk
 cluster_PICTURE_STAGE := final
+cluster_EQUIVALENCE := settled
 cluster_MACRO_GDS :=
 cluster_GDS_NEEDS :=
 
@@ -42,9 +43,10 @@ top_BLACKBOXES := emu_cluster
 top_MACRO_LEFS := $(MACROS)/$(SRAM).lef $(CLUSTER_VIEWS)/emu_cluster.lef
 top_MACRO_LIBS := $(MACROS)/$(SRAM).lib $(CLUSTER_VIEWS)/emu_cluster_CORNER.lib
 top_NEEDS := $(MACROS)/stamp $(CLUSTER_VIEWS)/stamp
-top_CI_STAGE ?= place
+top_CI_STAGE ?= final
 top_CLOCKS := clk pclk
-top_PICTURE_STAGE := place
+top_PICTURE_STAGE := final
+top_EQUIVALENCE := replace
 top_MACRO_GDS := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM).gds $(BUILD)/emu_cluster/final/emu_cluster.gds
 top_GDS_NEEDS := $(BUILD)/emu_cluster/final/stamp
 
@@ -57,11 +59,11 @@ SETUP_CORNER := ss_100C_1v60
 # the result of the stage before it. The level's own floorplan, clock and
 # ECO scripts belong to their stages, and its other files to all of them.
 COMMON := tools/flow.mk flow/stamp.sh flow/lib/platform.tcl
-LAYOUT_COMMON := $(COMMON) flow/lib/common.tcl flow/lib/settings.tcl
+LAYOUT_COMMON := $(COMMON) flow/lib/common.tcl flow/lib/settings.tcl tools/layout.tcl
 synth_SCRIPTS := $(COMMON) tools/synth.tcl
 floorplan_SCRIPTS := $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/outline.tcl flow/lib/pdn.tcl flow/lib/scan.tcl
 place_SCRIPTS := $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl
-cts_SCRIPTS := $(LAYOUT_COMMON) flow/lib/cts.tcl
+cts_SCRIPTS := $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock_tree.tcl
 route_SCRIPTS := $(LAYOUT_COMMON) flow/lib/route.tcl
 final_SCRIPTS := $(LAYOUT_COMMON) flow/lib/final.tcl
 views_SCRIPTS := $(LAYOUT_COMMON) flow/lib/views.tcl
@@ -79,13 +81,14 @@ liberty_at = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__$
 
 # GDS
 # The final DEF is streamed out with the cells' and macros' layouts by
-# KLayout, with the kit's LEF/DEF layer map.
+# KLayout, with the kit's LEF/DEF layer map. KLayout takes relative LEF and
+# layout paths from the DEF's folder, so every path is made absolute.
 KIT_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd
 GDS_MAP := $(PDK_ROOT)/sky130A/libs.tech/klayout/tech/sky130A.map
 GDS_LEFS := $(KIT_CELLS)/techlef/sky130_fd_sc_hd__nom.tlef $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef $(KIT_CELLS)/lef/sky130_ef_sc_hd.lef
 GDS_CELLS := $(KIT_CELLS)/gds/sky130_fd_sc_hd.gds
 gds = klayout -zz -r flow/gds.py -rd design=$(2)/$($(1)_NAME).def -rd out=$(2)/$($(1)_NAME).gds -rd map=$(GDS_MAP) \
-  -rd lefs="$(GDS_LEFS) $($(1)_MACRO_LEFS)" -rd cell_gds="$(GDS_CELLS) $($(1)_MACRO_GDS)" > $(2)/gds.out 2>&1
+  -rd lefs="$(abspath $(GDS_LEFS) $($(1)_MACRO_LEFS))" -rd cell_gds="$(abspath $(GDS_CELLS) $($(1)_MACRO_GDS))" > $(2)/gds.out 2>&1
 
 # PICTURES
 # A PNG 800 pixels wide of the level's placement, drawn by KLayout
@@ -93,7 +96,7 @@ gds = klayout -zz -r flow/gds.py -rd design=$(2)/$($(1)_NAME).def -rd out=$(2)/$
 # the cells and macros are drawn (the clock tree and clock gates in their
 # own colour), so that neither wires nor the supply grid cover them.
 PICTURE_LEAVE_OUT := sky130_fd_sc_hd__(fill|tapvpwrvgnd|decap)_
-PICTURE_CLOCK := ^clk(buf|load)|__sdlclkp_
+PICTURE_CLOCK := ^clk(buf|inv|load)|__sdlclkp_
 picture = klayout -zz -r flow/picture.py -rd design=$(2)/$($(1)_NAME).def -rd out=$(3)/$($(1)_NAME).png \
   -rd lefs="$(filter-out %.tlef,$(GDS_LEFS))" -rd macro_lefs="$($(1)_MACRO_LEFS)" \
   -rd leave_out='$(PICTURE_LEAVE_OUT)' -rd clock_cells='$(PICTURE_CLOCK)' > $(3)/picture.out 2>&1
@@ -168,7 +171,7 @@ $(1)-ci: $(1)-$($(1)_CI_STAGE)
 
 $(1)-equivalence: $(BUILD)/$($(1)_NAME)/equivalence/stamp
 $(BUILD)/$($(1)_NAME)/equivalence/stamp: $(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/stamp FORCE
-	$$(call run_stage,$($(1)_NAME) equivalence,$($(1)_CI_STAGE),$$(call equivalence,$$(@D)/work,$($(1)_NAME),$(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/$($(1)_NAME).v,$(BUILD)/$($(1)_NAME)/synth/stages,$$(abspath $$(call liberty_at,$(1),$(SETUP_CORNER))),$($(1)_BLACKBOXES),$($(1)_CLOCKS),$($(1)_RTL)),$$(COMMON) $$($(1)_RTL) $$(call liberty_at,$(1),$(SETUP_CORNER)) $(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/$($(1)_NAME).v)
+	$$(call run_stage,$($(1)_NAME) equivalence,$($(1)_CI_STAGE),$$(call equivalence,$$(@D)/work,$($(1)_NAME),$(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/$($(1)_NAME).v,$(BUILD)/$($(1)_NAME)/synth/stages,$$(abspath $$(call liberty_at,$(1),$(SETUP_CORNER))),$($(1)_BLACKBOXES),$($(1)_CLOCKS),$($(1)_RTL),$($(1)_EQUIVALENCE)),$$(COMMON) $$($(1)_RTL) $$(call liberty_at,$(1),$(SETUP_CORNER)) $(BUILD)/$($(1)_NAME)/$($(1)_CI_STAGE)/$($(1)_NAME).v)
 
 .PHONY: $(foreach stage,synth floorplan place cts route final picture ci equivalence,$(1)-$(stage))
 endef

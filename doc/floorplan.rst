@@ -71,8 +71,81 @@ The utilization was set by routing. At depth 32 the cluster placed at 71.5%
 did not route on met1 to met4: global routing overflowed over 98% of the
 core and stopped. Placed at 62.1% it routed without a violation. At 58%
 the clock tree and the repairs on the global routes bring the final
-utilization to 62.0%, and the router finishes with no violation and every
+utilization to 64.3%, and the router finishes with no violation and every
 net routed.
+
+Cluster clock tree
+------------------
+
+The net-word file has one clock gate a row, and each gate clocks the bit of
+its row in all 64 lanes. The lanes lie side by side along the pin edge, so
+the 64 flops of a gate are spread over the whole cluster, about 650 by
+450 um. The tree builder gave each gate a tree of its own across the die:
+the gates stood 1.2 to 1.5 ns down the tree, near the middle of their
+flops, and three levels of buffers followed each of them. The tree had
+eight levels, 646 buffers and 147 mm of wire.
+
+``flow/emu_cluster/clock.tcl`` takes the gates to their flops instead, with
+the procedures of ``flow/lib/clock_tree.tcl``:
+
+- Each row gate is copied so that a copy clocks the flops of its row that
+  lie close together. Flops are joined nearest first while half the
+  perimeter of the group's box plus 10 um a flop stays within 120 um. The
+  37 gates become 834, with 2 to 4 flops each for all but 21. A copy takes
+  the row's enable, and its test enable from the ``scan_en`` branch of its
+  first flop.
+- The 898 flops without a gate are joined the same way into 177 groups,
+  each behind a ``clkbuf_4``, so that they see as many cells as the gated
+  flops.
+- A ``clkinv_16`` at the clk pin drives four ``clkinv_16`` trunk cells, one
+  for each quarter of the gates and groups, and each trunk cell drives 16
+  ``clkbuf_16`` leaves of at most 16 loads.
+- A gate or group that clocks its flops more than 0.2 ns before the latest
+  flop takes a ``clkbuf_2`` pad in front of it (108 do). Leaves, gates,
+  groups and pads are then made smaller where that brings their flops
+  later, as long as the estimated slew at a flop stays under 0.17 ns at
+  ss_100C_1v60.
+
+The tree builder only keeps this tree, and gives the root and trunk nets
+its wider routing rule. The figures below are from the final stage with
+extracted wires, at ss_100C_1v60 with the 5% late derate and no driving
+cell on clk, as the timing view sees the cluster.
+
+===============================  ===================  ===================
+Item                             Tree builder         Own tree
+===============================  ===================  ===================
+Cells from clk to a flop         8                    4 to 5
+Clock cells                      646 buffers,         354 buffers and
+                                 37 gates             inverters, 834 gates
+Flop clock arrival (ns)          2.82 to 2.91 (cts)   1.69 to 1.97
+Insertion in the view (ns)       2.92                 1.97
+Skew (ns)                        0.09                 0.28
+Slowest flop clock edge, tt      not measured         0.14 ns
+Load of the clk pin              10.8 fF              42.6 fF
+Cell area (um2)                  255,294              265,352
+Final utilization                62.0%                64.3%
+Setup / hold slack (ns)          +0.094 / +0.065      +0.167 / +0.078
+===============================  ===================  ===================
+
+The 1.2 ns that the budget plans for the cluster is not reachable at this
+size and corner. Every cell between clk and a flop costs 0.3 to 0.5 ns at
+ss_100C_1v60: a ``clkbuf_16`` takes 0.26 ns into no load, and the gate
+0.38 ns into 20 fF. The tree carries 27 pF, 9 pF of pins and 18 pF of
+wire, and a gate must be the last cell before its flops. A root, a trunk
+and a leaf ahead of the gates are the least that keep each load near
+0.1 pF, so four cells are the least. In the built tree they take 0.31,
+0.49 to 0.52, 0.45 to 0.55 and 0.31 to 0.53 ns. Without the leaves each
+trunk cell would drive about 250 gates and groups over a quarter of the
+cluster.
+
+The skew rose from 0.09 to 0.28 ns. The gate copies and groups differ in
+load (2 to 9 flops over up to 120 um), and a pad adds no less than 0.2 ns,
+so a gate that is 0.1 to 0.2 ns early keeps most of that. The skew counts in
+the budget of both levels (see Clock entry).
+
+The copies power up in latches of their own, so the equivalence of the
+cluster is proved from the fourth clock edge on (``flow/README.rst``,
+Equivalence).
 
 Outline
 -------
@@ -312,31 +385,47 @@ The clock enters at the middle of the north edge. ``clock.tcl`` builds one
 tree down the hub to the top's registers, the sixteen SRAM clock pins and
 the four cluster clock pins. The clusters' timing views carry their own
 insertion as clock tree paths, so the tree reaches each cluster pin early by
-that much. After the tree is built the script compares the SRAM clock
-arrivals with the registers' and stops the stage if they lie outside the
-registers' spread widened by the skew bound.
+that much.
 
-The views of the cluster come from its final stage. The cluster's own tree
-has an insertion of 2.92 ns at ss_100C_1v60 by its view (2.80 to 2.88 ns at
-its clock tree stage), and its clk pin loads 10.8 fF. The tree of the placed
-top then gives these arrivals at ss_100C_1v60:
+The budget covers both levels: the latest clock arrival at any flop or SRAM
+clock pin must stay within 6.0 ns of the clk pin, and the spread of those
+arrivals within 0.8 ns. A cluster's flops are counted at the arrival at its
+pin plus the least and the greatest clock tree path of its view (1.61 and
+1.87 ns before the 5% late derate). ``check_clock_budget`` in
+``flow/emu_top/clock_budget.tcl`` writes ``STAGE.clock.rpt`` and stops the
+clock tree, routing and final stages when either limit is broken. Before,
+the clock stage only compared the SRAM clock pins with the registers. The
+SRAM pins now count in the skew like every other sink.
 
-==============  =====  =====================
-Sinks           Pins   Clock arrives (ns)
-==============  =====  =====================
-registers       4092   5.68 to 5.86
-SRAM clocks     16     5.71 to 5.89
-cluster pins    4      2.71 to 2.77
-==============  =====  =====================
+The placement estimate runs a clock wire straight across an SRAM, but the
+router took such wires round the macro on met3 and met4, through the row
+gap, and left met5 to other nets. The clock pins and read data registers of the outer
+SRAMs stand in the column gaps, so their branches cross the inner SRAMs. In
+one trial a branch of 522 um half perimeter was routed at 1,406 um and
+loaded its ``clkbuf_8`` with 0.21 pF instead of the estimated 0.07 pF, and
+the registers behind the outer SRAMs of bank 3 came 0.5 ns late. The route
+stage of the top (``clock_repair_on_routes``) therefore evens the tree out
+again on the global routes before repair. In the final run this brought the
+tool's skew of clk from 0.62 to 0.37 ns.
 
-The cluster pins arrive 2.9 ns early, so the cluster's registers line up
-with the top's. The insertion of 5.89 ns stays under the 6.0 ns budget by
-0.11 ns only. The cluster's tree is 1.7 ns longer than the 1.2 ns that the
-budget planned for it, with eight levels of buffers and its 37 clock gates
-1.1 ns down the tree, and the top's registers wait for it. The views of the placed
-cluster (no tree, 1.8 pF on clk) gave a top tree of 23 levels with a 2.6 ns
-edge at the cluster pins, so the top needs the cluster's views from its
-clock tree stage or later.
+With the final cluster's views the top gives these arrivals at
+ss_100C_1v60, on extracted wires after routing:
+
+==============  =====  ===================  ===================
+Sinks           Pins   After the tree (ns)  Final (ns)
+==============  =====  ===================  ===================
+registers       4126   4.19 to 4.39         4.29 to 4.62
+SRAM clocks     16     4.32 to 4.52         4.42 to 4.75
+cluster pins    4      2.25 to 2.33         2.44 to 2.53
+cluster flops          4.01 to 4.36         4.19 to 4.57
+==============  =====  ===================  ===================
+
+The insertion is 4.75 ns and the skew 0.56 ns over both levels, within the
+6.0 and 0.8 ns limits and 0.06 ns over the 0.5 ns that the plan gives the
+skew. Of the skew, 0.28 ns is the cluster's own. With the cluster's earlier
+tree (2.92 ns) the placed top reached 5.89 ns at the SRAM clock pins. The
+top's registers now wait for the clusters' flops, whose pins lie up to
+2.8 mm of wire from the clk pin and see the clock at 2.4 to 2.5 ns.
 
 Core reset
 ----------
@@ -371,21 +460,27 @@ Before the change the mux stood in the west row gap beside the scan pins,
 700 um from the synchronizer, and one chain of repair buffers served the
 flops and the clusters together.
 
+In the routed top the reset paths to the cluster pins keep 2.67 ns of slack
+at the worst (u_cluster0 and u_cluster2). The flow mode of the constraints
+now holds ``scan_mode`` at 0, as both sign-off modes do, so the path from
+the scan_mode pin is no longer timed in the layout. With the cluster's
+shorter tree it had missed by 1.2 ns after the top's tree, and repair had
+stopped there.
+
 What was run
 ------------
 
-- The cluster at LOCAL_DEPTH 37 through all stages and its views, from the
-  final stage.
-- The floorplan and placement stages of the top (12,343 cells) with the
-  final cluster's views: macros legal and fixed, both supply nets whole,
-  pins on their edges, scan chains stitched, ``check_placement`` clean.
-  The placed setup slack is +0.062 ns in the flow mode and +0.020 ns in the
-  functional mode.
-- The clock tree stage of the top once, for the arrivals above.
+- The cluster at LOCAL_DEPTH 37 through all stages, its views from the final
+  stage, and the proof of its final netlist.
+- The top through all stages with those views, its GDS with the SRAM and
+  cluster layouts, and the proof of its final netlist. Global routing left
+  no gcell edge short of free tracks, and detailed routing ended with no
+  violation, no antenna fault and every net routed. The final setup slack
+  is +0.42 ns in the flow and functional modes and +1.54 ns in shift mode,
+  and the hold slack +0.076 ns at ff_n40C_1v95.
 - Earlier, a placement with ``sram_drivers.tcl`` and a global route of it,
   for the hub width, the dout1 loads and the address slews above, with the
   placed cluster's views.
 
-Not run yet: routing of the top, the bus plan against a routed top, and
-sign-off. After the tree the top misses setup in the flow mode by 1.94 ns,
-on paths from ``scan_en`` to the pclk flops under the clk to pclk bound.
+Not run yet: the bus plan against the routed top, the address pin slews on
+routed wires, and sign-off.

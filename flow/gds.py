@@ -10,6 +10,11 @@ lefdef.lef_files = lefs.split()
 lefdef.macro_layout_files = cell_gds.split()
 lefdef.read_lef_with_def = False
 
+# Every cell and macro is taken from the layout files, not from its LEF,
+# because the SRAM's LEF names no FOREIGN cell and would be drawn from its
+# pins and obstructions alone.
+lefdef.macro_resolution_mode = 2
+
 layout = pya.Layout()
 layout.read(design, options)
 top = layout.top_cell()
@@ -25,6 +30,14 @@ for info in list(layout.layer_infos()):
     target = layout.layer(info.layer, 20)
     top.shapes(target).insert(top.shapes(source))
     copied += top.shapes(source).size()
+
+# EMPTY CELLS
+# A cell that no layout file holds comes out empty, with a warning only, so
+# the stream stops on it.
+empty = sorted(cell.name for cell in layout.each_cell()
+               if cell.cell_index() != top.cell_index() and cell.is_empty())
+if empty:
+    raise RuntimeError("gds: %d cells without layout, such as %s" % (len(empty), ", ".join(empty[:5])))
 
 layout.write(out)
 print("gds: %s written, %d pin shapes copied to drawing" % (out, copied))

@@ -29,3 +29,15 @@ foreach cluster {0 2 1 3} {
   }
 }
 lappend scan_chains {pclk scan_in[16] scan_out[16]}
+
+# CLOCK TREE
+# The budget of both levels: the latest arrival at a flop or SRAM clock pin,
+# and the spread of those arrivals, at ss_100C_1v60 with the late derate.
+set clock_insertion_limit 6.0
+set clock_skew_limit 0.8
+source flow/emu_top/clock_budget.tcl
+
+# ROUTING
+# The clock wires to the read data registers and clock pins of the outer
+# SRAMs cross the inner SRAMs in the estimate and go round them when routed.
+set clock_repair_on_routes 1

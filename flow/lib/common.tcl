@@ -9,6 +9,7 @@ set_thread_count $::env(NUM_THREADS)
 
 source flow/lib/platform.tcl
 source flow/lib/settings.tcl
+source tools/layout.tcl
 source flow/$level/setup.tcl
 if {[info exists ::env(EMU_SETTINGS)] && $::env(EMU_SETTINGS) ne ""} {
   eval $::env(EMU_SETTINGS)

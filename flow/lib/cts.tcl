@@ -18,8 +18,11 @@ report_clock_skew > $stage_dir/cts.skew.rpt
 report_clock_latency > $stage_dir/cts.latency.rpt
 
 # REPAIR
+# A tree may add loads to data nets (the enables of copied clock gates), so
+# slew and load are repaired ahead of timing.
 detailed_placement
 estimate_parasitics -placement
+repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -20,3 +20,8 @@ write_verilog -include_pwr_gnd -remove_cells [concat $fill_cells [list $tap_cell
 extract_parasitics -for_timing -ext_model_file [corner_rules $setup_corner]
 read_constraints
 report_stage final 1
+
+# A level may check its clock budget on the extracted wires.
+if {[llength [info procs check_clock_budget]] > 0} {
+  check_clock_budget final
+}

@@ -21,6 +21,16 @@ global_route -congestion_report_file $stage_dir/congestion.rpt
 estimate_parasitics -global_routing
 read_constraints
 global_route -start_incremental
+
+# CLOCK TREES ON GLOBAL ROUTES
+# Placement estimates run a clock wire straight across an SRAM, round which
+# the global route goes. A level with such wires evens its tree out again
+# on the global routes, where the layout tool can.
+if {$clock_repair_on_routes && [llength [info procs even_out_clock_trees]] > 0} {
+  even_out_clock_trees
+  estimate_parasitics -global_routing
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
@@ -47,3 +57,8 @@ save_stage
 extract_parasitics -for_timing -ext_model_file [corner_rules $setup_corner]
 read_constraints
 report_stage route 1
+
+# A level may check its clock budget on the extracted wires.
+if {[llength [info procs check_clock_budget]] > 0} {
+  check_clock_budget route
+}

@@ -48,6 +48,7 @@ set clock_sink_cluster 20
 set hold_margin 0.05
 
 # ROUTING
+set clock_repair_on_routes 0     ;# even out clock trees on the global routes
 set route_adjustments {met1 0.45 met2 0.35 met3 0.2 met4 0.15 met5 0.1}
 set antenna_margin 30
 set route_end_iteration 64
