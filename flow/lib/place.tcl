@@ -25,6 +25,11 @@ if {[llength [info procs place_reset_tree]] > 0} {
   place_reset_tree
 }
 
+# PORT BUFFERS
+# Sign-off wants a cell of our own between every switching port and the
+# logic, and repair leaves a port that already meets its limits alone.
+buffer_ports -inputs -outputs
+
 # REPAIR
 estimate_parasitics -placement
 repair_design
