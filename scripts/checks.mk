@@ -60,3 +60,10 @@ check-floorplan-faults:
 	@mkdir -p $(CHECK_FAULTS)
 	@missed=0; $(foreach level,$(LEVELS),$(call run_faults,$(level))) \
 	  echo "floorplan faults: $$missed missed"; [ $$missed -eq 0 ]
+
+# The stage each level reaches in CI, for the CI script.
+.PHONY: print-cluster-ci-stage print-top-ci-stage
+print-cluster-ci-stage:
+	@echo $(cluster_CI_STAGE)
+print-top-ci-stage:
+	@echo $(top_CI_STAGE)

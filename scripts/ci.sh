@@ -43,6 +43,30 @@ step top-function signoff run signoff/emu_top.toml -j "$THREADS" \
 step cluster-layout make NUM_THREADS="$THREADS" cluster-ci
 step top-layout make NUM_THREADS="$THREADS" top-ci
 
+# FLOW SLACK
+# Negative slack at the last stage of the flow fails unless signoff/pending
+# lists the level's slack as open.
+flow_slack() {
+    local level=$1 stage=$2
+    local summary=build/$level/$stage/$stage.summary
+    [[ -f $summary ]] || { echo "no summary $summary"; return 1; }
+    local setup hold
+    setup=$(awk '$1 == "setup_slack_ns" {print $2}' "$summary")
+    hold=$(awk '$1 == "hold_slack_ns" {print $2}' "$summary")
+    [[ -n $setup && -n $hold ]] || { echo "no slack in $summary"; return 1; }
+    echo "$level $stage setup $setup ns hold $hold ns"
+    if awk -v s="$setup" -v h="$hold" 'BEGIN { exit !(s < 0 || h < 0) }'; then
+        if grep -q "^$level:slack" signoff/pending; then
+            echo "negative slack, listed in signoff/pending"
+        else
+            echo "negative slack that signoff/pending does not list"
+            return 1
+        fi
+    fi
+}
+step cluster-slack flow_slack emu_cluster "$(make -s print-cluster-ci-stage)"
+step top-slack flow_slack emu_top "$(make -s print-top-ci-stage)"
+
 # EARLY SIGN-OFF ON THE PLACED DATABASES
 step cluster-early signoff run signoff/emu_cluster.toml -j "$THREADS" \
     --early build/emu_cluster/place/emu_cluster.def --out "$LOG_DIR/signoff-cluster-early"
