@@ -61,3 +61,17 @@ R2-4   medium    An asynchronous core reset clears a write station inside the   
                  SRAM's setup window, so a word that no bundle named can        undefined. Programs write a word after a reset before they      reading it after the reset
                  change.                                                        read it.
 =====  ========  =============================================================  ==============================================================  ================================================
+
+Changes after the first layouts
+-------------------------------
+
+=====  ========  =============================================================  ==============================================================  ================================================
+ID     Severity  Failing case                                                   Fix                                                             Covered by
+=====  ========  =============================================================  ==============================================================  ================================================
+L-1    high      The 400 um hub overflowed in global route. The densest cut     Hub of 680 um, die 2594.86 x 2600.32 um (aspect 1.002), sized   run R04; bus plan check (track count at the
+                 lies beside the south bank row, where 1,053 nets cross.        from the track count at that cut.                               densest cut)
+L-2    high      The cluster placed at 71.5% did not route on met1 to met4.     58% is placed utilization; the core is sized from the area      run R02; floorplan check (utilization)
+                                                                                after the scan swap times a measured allowance of 1.135.
+L-3    medium    Each row clock gate drives 64 flops across the whole cluster,  Row gates copied per group of nearby flops under a clkinv_16    run R08; clock tree check across both levels
+                 so the cluster's insertion was 2.92 ns.                        trunk: 1.97 ns.
+=====  ========  =============================================================  ==============================================================  ================================================

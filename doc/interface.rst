@@ -72,11 +72,11 @@ op_valid        in   1      a slot is dispatched (cycle 2 of its bundle)        
 op_slot         in   96     the cluster's slot                                      input 6.0 ns
 op_delay        in   5      [1:0] read launch delay, [4:2] write launch delay       input 6.0 ns
 gr_req_valid    out  1      a global read is launched (one cycle)                   output 7.0 ns
-gr_req_addr     out  11     its address, held until the next read                   output 7.0 ns
+gr_req_addr     out  11     its address, valid in the cycle of gr_req_valid        output 7.0 ns
 gr_data         in   64     the read word, valid 4 cycles after gr_req_valid        input 4.5 ns
 gw_valid        out  1      a global write is launched (one cycle)                  output 7.0 ns
-gw_addr         out  11     its address, held until the next write                  output 7.0 ns
-gw_data         out  64     op1's result, held until the next write                 output 7.0 ns
+gw_addr         out  11     its address, valid in the cycle of gw_valid            output 7.0 ns
+gw_data         out  64     op1's result, valid in the cycle of gw_valid           output 7.0 ns
 scan_en         in   1      scan shift enable
 scan_mode       in   1      test mode
 scan_in         in   4      chain inputs

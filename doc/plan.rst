@@ -316,7 +316,8 @@ newest of these sources wins:
 4. the file.
 
 The lane mask M and the force registers F0 and F1 are written straight from
-gr_data in the cycle the word returns, and are not bypassed. An operation uses
+gr_data in the cycle the word returns, and are not bypassed. A core reset
+sets M to all ones and F0 and F1 to zero. An operation uses
 the values they hold in its cycle 4. Hold rule 2 keeps every use of them out
 of the window in which they are still in flight.
 
