@@ -10,68 +10,68 @@ plusargs (``test=...``), layout runs by their make target.
 First review
 ------------
 
-=====  ========  =============================================================  ==============================================================  ================================================
-ID     Severity  Failing case                                                   Fix                                                             Covered by
-=====  ========  =============================================================  ==============================================================  ================================================
-DR-1   medium    A write of 0x010 in bundle N and a read of it in N+1 use       The peak condition lists distinct targets, no read within two   ``test=workload`` prints FIGURE
-                 distinct targets, yet the read is held. A fill used in the     bundles of its write, no fill used within two bundles and at    gate_evals_per_cycle (goal 512); ``test=hazards``
-                 next bundle holds it too, and two stimulus words a bundle      most one stimulus word a bundle (specification, Peak            checks held bundles against the model
+=====  ========  =============================================================  =============================================================  =================================================
+ID     Severity  Failing case                                                   Fix                                                            Covered by
+=====  ========  =============================================================  =============================================================  =================================================
+DR-1   medium    A write of 0x010 in bundle N and a read of it in N+1 use       The peak condition lists distinct targets, no read within two  ``test=workload`` prints FIGURE
+                 distinct targets, yet the read is held. A fill used in the     bundles of its write, no fill used within two bundles and at   gate_evals_per_cycle (goal 512); ``test=hazards``
+                 next bundle holds it too, and two stimulus words a bundle      most one stimulus word a bundle (specification, Peak           checks held bundles against the model
                  exceed the one-word stream.                                    condition).
-DR-2   medium    A read's word reached a port register in cycle 7, but the      The returning word is not registered at the cluster edge. It    ``test=bypass`` (reader three bundles behind);
-                 operand registers could take it only from the file, two        feeds the operand bypass and the fill register, so the bundle   latency assertions in the RTL
+DR-2   medium    A read's word reached a port register in cycle 7, but the      The returning word is not registered at the cluster edge. It   ``test=bypass`` (reader three bundles behind);
+                 operand registers could take it only from the file, two        feeds the operand bypass and the fill register, so the bundle  latency assertions in the RTL
                  cycles later.                                                  three behind takes it in cycle 7.
-DR-3   medium    With a kind bit and two FIFOs, a stream of all inputs first    One stimulus FIFO without a kind bit, in order of use. The      ``make model`` (deadlock); ``test=dma_stall``;
-                 fills one FIFO and blocks the word that a held bundle needs.   issue unit assigns each word at dispatch. STATUS[1] shows the   ``test=apb`` reads STATUS[1]
+DR-3   medium    With a kind bit and two FIFOs, a stream of all inputs first    One stimulus FIFO without a kind bit, in order of use. The     ``make model`` (deadlock); ``test=dma_stall``;
+                 fills one FIFO and blocks the word that a held bundle needs.   issue unit assigns each word at dispatch. STATUS[1] shows the  ``test=apb`` reads STATUS[1]
                                                                                 wait.
-DR-4   high      A bundle split into parts changes which word a read returns    A bundle is dispatched whole. Requests that meet on a target    ``make model`` (data, order); ``test=conflict``;
-                 and breaks same-cycle arrival at the op registers.             are launched late in cluster order, writes wait for the         assertion that all op registers load together
+DR-4   high      A bundle split into parts changes which word a read returns    A bundle is dispatched whole. Requests that meet on a target   ``make model`` (data, order); ``test=conflict``;
+                 and breaks same-cycle arrival at the op registers.             are launched late in cluster order, writes wait for the        assertion that all op registers load together
                                                                                 bundle's reads, and empty cycles follow.
-DR-5   low       R90 turns the west block's dout1 edge away from the hub, and   West block MXR90, east block R90. The stray read pins are       floorplan check (orientation, pin sides); bus
-                 some read pins lie on other edges in every orientation.        routed with the write bus.                                      plan check on the routed top
-DR-6   high      Shifting through a reset synchronizer or a registered          The synchronizers pass the raw pin in scan mode, cluster        scan shift simulation at both levels
+DR-5   low       R90 turns the west block's dout1 edge away from the hub, and   West block MXR90, east block R90. The stray read pins are      floorplan check (orientation, pin sides); bus
+                 some read pins lie on other edges in every orientation.        routed with the write bus.                                     plan check on the routed top
+DR-6   high      Shifting through a reset synchronizer or a registered          The synchronizers pass the raw pin in scan mode, cluster       scan shift simulation at both levels
                  cluster reset clears the core in mid-shift.                    resets and scan controls are not registered, and the shift
                                                                                 constraints hold scan_en and scan_mode at 1.
-DR-7   medium    A model of two clusters and two banks has no SRU, FIFO or      The model holds two clusters, one bank of two addresses and     ``make model``
+DR-7   medium    A model of two clusters and two banks has no SRU, FIFO or      The model holds two clusters, one bank of two addresses and    ``make model``
                  stream, so DR-3 is outside its state space.                    the SRU with one-word FIFOs fed by the single stream.
-DR-8   low       The store was said to hold 2048 words.                         2040 words, with 0x7F8 to 0x7FF in the SRU window, all          ``test=sru_window``
+DR-8   low       The store was said to hold 2048 words.                         2040 words, with 0x7F8 to 0x7FF in the SRU window, all         ``test=sru_window``
                                                                                 defined.
-DR-9   high      About 800 wires cross the cut between the bank rows, more      Hub widened to 400 um, confirmed by global route.               top global route without overflow; bus plan
-                 than a 300 um hub carries.                                                                                                     track count at the cut
-DR-10  medium    An outer macro's dout1 runs up to 400 um, 50 to 67 fF against  Cell strips in the column gaps, with a read data register or    sign-off electrical at the top
+DR-9   high      About 800 wires cross the cut between the bank rows, more      Hub widened to 400 um; global route later set it at 680 um     top global route without overflow; bus plan
+                 than a 300 um hub carries.                                     (L-1).                                                         track count at the cut
+DR-10  medium    An outer macro's dout1 runs up to 400 um, 50 to 67 fF against  Cell strips in the column gaps, with a read data register or   sign-off electrical at the top
                  a 27.6 fF limit.                                               buffer within about 150 um of each dout1 pin.
-DR-11  medium    The SRAM's 0.04 ns slew limit on address and mask pins was     A drive-16 inverter beside each address and mask pin. A pin     sign-off electrical at the top
+DR-11  medium    The SRAM's 0.04 ns slew limit on address and mask pins was     A drive-16 inverter beside each address and mask pin. A pin    sign-off electrical at the top
                  to be waived, though a cell meets it.                          that still misses is listed with its measured slew.
-=====  ========  =============================================================  ==============================================================  ================================================
+=====  ========  =============================================================  =============================================================  =================================================
 
 Second review
 -------------
 
-=====  ========  =============================================================  ==============================================================  ================================================
-ID     Severity  Failing case                                                   Fix                                                             Covered by
-=====  ========  =============================================================  ==============================================================  ================================================
-R2-1   high      All four clusters read bank 0 and all four write it. Write     op_delay is five bits, two for the read delay and three for     ``test=conflict`` (four reads and four writes of
-                 delays 2 to 5 do not fit two bits, and a truncated delay       the write delay (0 to 5), and the empty cycles follow from a    bank 0); ``make model``
-                 lets a late read see new data and the wrong cluster's write    maximum of 5.
-                 survive.
-R2-2   medium    The top's IR analysis had no load for the four clusters,       Sign-off adds each cluster's own power, from the cluster run,   sign-off ir at the top, after the cluster run
-                 which hold most of the cells.                                  to every instance at the top.
-R2-3   medium    A fill of bundle B and the result of bundle B+3 write one      The result wins, in the file write and in the operand bypass.   ``test=bypass`` (result and fill in one cycle)
-                 entry in the same cycle. In-order behaviour needs the result.
-R2-4   medium    An asynchronous core reset clears a write station inside the   The specification states that a core reset leaves the store     ``test=core_reset`` writes every word before
-                 SRAM's setup window, so a word that no bundle named can        undefined. Programs write a word after a reset before they      reading it after the reset
-                 change.                                                        read it.
-=====  ========  =============================================================  ==============================================================  ================================================
+====  ========  =============================================================  =============================================================  ================================================
+ID    Severity  Failing case                                                   Fix                                                            Covered by
+====  ========  =============================================================  =============================================================  ================================================
+R2-1  high      All four clusters read bank 0 and all four write it. Write     op_delay is five bits, two for the read delay and three for    ``test=conflict`` (four reads and four writes of
+                delays 2 to 5 do not fit two bits, and a truncated delay       the write delay (0 to 5), and the empty cycles follow from a   bank 0); ``make model``
+                lets a late read see new data and the wrong cluster's write    maximum of 5.
+                survive.
+R2-2  medium    The top's IR analysis had no load for the four clusters,       Sign-off adds each cluster's own power, from the cluster run,  sign-off ir at the top, after the cluster run
+                which hold most of the cells.                                  to every instance at the top.
+R2-3  medium    A fill of bundle B and the result of bundle B+3 write one      The result wins, in the file write and in the operand bypass.  ``test=bypass`` (result and fill in one cycle)
+                entry in the same cycle. In-order behaviour needs the result.
+R2-4  medium    An asynchronous core reset clears a write station inside the   The specification states that a core reset leaves the store    ``test=core_reset`` writes every word before
+                SRAM's setup window, so a word that no bundle named can        undefined. Programs write a word after a reset before they     reading it after the reset
+                change.                                                        read it.
+====  ========  =============================================================  =============================================================  ================================================
 
 Changes after the first layouts
 -------------------------------
 
-=====  ========  =============================================================  ==============================================================  ================================================
-ID     Severity  Failing case                                                   Fix                                                             Covered by
-=====  ========  =============================================================  ==============================================================  ================================================
-L-1    high      The 400 um hub overflowed in global route. The densest cut     Hub of 680 um, die 2594.86 x 2600.32 um (aspect 1.002), sized   run R04; bus plan check (track count at the
-                 lies beside the south bank row, where 1,053 nets cross.        from the track count at that cut.                               densest cut)
-L-2    high      The cluster placed at 71.5% did not route on met1 to met4.     58% is placed utilization; the core is sized from the area      run R02; floorplan check (utilization)
-                                                                                after the scan swap times a measured allowance of 1.135.
-L-3    medium    Each row clock gate drives 64 flops across the whole cluster,  Row gates copied per group of nearby flops under a clkinv_16    run R08; clock tree check across both levels
-                 so the cluster's insertion was 2.92 ns.                        trunk: 1.97 ns.
-=====  ========  =============================================================  ==============================================================  ================================================
+===  ========  =============================================================  =============================================================  ============================================
+ID   Severity  Failing case                                                   Fix                                                            Covered by
+===  ========  =============================================================  =============================================================  ============================================
+L-1  high      The 400 um hub overflowed in global route. The densest cut     Hub of 680 um, die 2594.86 x 2600.32 um (aspect 1.002), sized  run R04; bus plan check (track count at the
+               lies beside the south bank row, where 1,053 nets cross.        from the track count at that cut.                              densest cut)
+L-2  high      The cluster placed at 71.5% did not route on met1 to met4.     58% is placed utilization; the core is sized from the area     run R02; floorplan check (utilization)
+                                                                              after the scan swap times a measured allowance of 1.135.
+L-3  medium    Each row clock gate drives 64 flops across the whole cluster,  Row gates copied per group of nearby flops under a clkinv_16   run R08; clock tree check across both levels
+               so the cluster's insertion was 2.92 ns.                        trunk: 1.97 ns.
+===  ========  =============================================================  =============================================================  ============================================

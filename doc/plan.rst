@@ -21,16 +21,16 @@ Levels and units
 We harden one cluster partition, ``emu_cluster``, and place it four times in
 the top level, ``emu_top``.
 
-=========  ========================  ===========  ==============================================
-Level      Instance                  Module       Content
-=========  ========================  ===========  ==============================================
-emu_top    u_issue                   emu_issue    input buffer, hazard checks, launch delays, dispatch
-emu_top    u_xbar                    emu_xbar     request stations, bank and SRU multiplexers, read data registers
-emu_top    u_bank0 to u_bank3        emu_bank     two ``emu_sram`` wrappers of sky130_sram_2kbyte_1rw1r_32x512_8
-emu_top    u_sru                     emu_sru      stimulus FIFO, input and expected queues, response FIFO, fail flags
-emu_top    u_csr                     emu_csr      APB3 slave on ``pclk`` and its handshake to the core registers
-emu_top    u_cluster0 to u_cluster3  emu_cluster  one evaluation cluster each
-=========  ========================  ===========  ==============================================
+=======  ========================  ===========  ===================================================================
+Level    Instance                  Module       Content
+=======  ========================  ===========  ===================================================================
+emu_top  u_issue                   emu_issue    input buffer, hazard checks, launch delays, dispatch
+emu_top  u_xbar                    emu_xbar     request stations, bank and SRU multiplexers, read data registers
+emu_top  u_bank0 to u_bank3        emu_bank     two ``emu_sram`` wrappers of sky130_sram_2kbyte_1rw1r_32x512_8
+emu_top  u_sru                     emu_sru      stimulus FIFO, input and expected queues, response FIFO, fail flags
+emu_top  u_csr                     emu_csr      APB3 slave on ``pclk`` and its handshake to the core registers
+emu_top  u_cluster0 to u_cluster3  emu_cluster  one evaluation cluster each
+=======  ========================  ===========  ===================================================================
 
 Inside ``emu_cluster`` (flat after synthesis) are the op register, the local
 net-word file ``emu_netfile``, the operand registers, two ``emu_eval``
@@ -47,39 +47,39 @@ Bundle and slot format
 Slot i of a bundle (bits 96i+95 to 96i) goes to cluster i. A slot holds two
 gate operations, one global read and one global write.
 
-=================  ==========  =====================================================
-Field              Slot bits   Meaning
-=================  ==========  =====================================================
-op0_tt             7:0         truth table of op0
-op0_a, _b, _c      13:8, 19:14, 25:20   operand entries of op0
-op0_dst            31:26       entry written by op0
-op0_force          32          apply F0 and F1 to op0's result
-op1_tt             40:33       truth table of op1
-op1_a, _b, _c      46:41, 52:47, 58:53  operand entries of op1
-op1_dst            64:59       entry written by op1
-op1_force          65          apply F0 and F1 to op1's result
-masked             66          lanes off in the lane mask take operand c (both ops)
-gr_addr            77:67       global read address
-gr_dst             83:78       destination of the global read
-gw_valid           84          write op1's result to the store
-gw_addr            95:85       global write address
-=================  ==========  =====================================================
+=============  ===================  ====================================================
+Field          Slot bits            Meaning
+=============  ===================  ====================================================
+op0_tt         7:0                  truth table of op0
+op0_a, _b, _c  13:8, 19:14, 25:20   operand entries of op0
+op0_dst        31:26                entry written by op0
+op0_force      32                   apply F0 and F1 to op0's result
+op1_tt         40:33                truth table of op1
+op1_a, _b, _c  46:41, 52:47, 58:53  operand entries of op1
+op1_dst        64:59                entry written by op1
+op1_force      65                   apply F0 and F1 to op1's result
+masked         66                   lanes off in the lane mask take operand c (both ops)
+gr_addr        77:67                global read address
+gr_dst         83:78                destination of the global read
+gw_valid       84                   write op1's result to the store
+gw_addr        95:85                global write address
+=============  ===================  ====================================================
 
 An entry index is 6 bits. Entries 0 to LOCAL_DEPTH-1 are the local net-word
 file. An operand entry of LOCAL_DEPTH or more reads as an all-zero word. An op
 destination of LOCAL_DEPTH or more writes nothing, and 63 is the usual "no
 destination". For gr_dst the codes are:
 
-==========================  ==============================================
-gr_dst                      Effect
-==========================  ==============================================
-0 to LOCAL_DEPTH-1          the word is written to that entry
-LOCAL_DEPTH to 59           the read is made (with any SRU side effect) and the word is dropped
-60                          the word is written to the lane mask register M
-61                          the word is written to the force-low register F0
-62                          the word is written to the force-high register F1
-63                          no read
-==========================  ==============================================
+==================  ===================================================================
+gr_dst              Effect
+==================  ===================================================================
+0 to LOCAL_DEPTH-1  the word is written to that entry
+LOCAL_DEPTH to 59   the read is made (with any SRU side effect) and the word is dropped
+60                  the word is written to the lane mask register M
+61                  the word is written to the force-low register F0
+62                  the word is written to the force-high register F1
+63                  no read
+==================  ===================================================================
 
 LOCAL_DEPTH is a parameter of ``emu_cluster`` (12 to 40), set to 37 at the
 first synthesis to bring the cluster nearest its planned 22,700 cells (see
@@ -137,18 +137,18 @@ before it reads it.
 SRU window
 ~~~~~~~~~~
 
-=======  ==============================  ==============================================
-Address  Read returns                    Write does
-=======  ==============================  ==============================================
-0x7FF    the next input word             compares the word with the next expected word
-0x7FE    the active lanes, EN & ~FAIL    pushes the word to the response FIFO
-0x7FD    the fail flags FAIL             clears FAIL where the word has ones
-0x7FC    the lane enables EN             loads EN
+=======  =======================================================================  =============================================
+Address  Read returns                                                             Write does
+=======  =======================================================================  =============================================
+0x7FF    the next input word                                                      compares the word with the next expected word
+0x7FE    the active lanes, EN & ~FAIL                                             pushes the word to the response FIFO
+0x7FD    the fail flags FAIL                                                      clears FAIL where the word has ones
+0x7FC    the lane enables EN                                                      loads EN
 0x7FB    the compare count, zero-extended loads the compare count from bits 31:0
-0x7FA    zero                            nothing
-0x7F9    zero                            nothing
-0x7F8    zero                            nothing
-=======  ==============================  ==============================================
+0x7FA    zero                                                                     nothing
+0x7F9    zero                                                                     nothing
+0x7F8    zero                                                                     nothing
+=======  =======================================================================  =============================================
 
 A compare sets ``FAIL |= (word ^ expected) & EN``, so only active lanes can
 fail. The compare count is 32 bits and counts every compare. FAIL resets to
@@ -186,20 +186,20 @@ before a bundle leaves it, and every later stage has a fixed latency. Cycle n
 of a bundle is the cycle that begins n rising edges after the edge at which the
 port accepted it, so the bundle sits in the input register in cycle 1.
 
-=====  ==========================================  ==============================  ===========================
-Cycle  Bundle and operations                       Global read                     Global write
-=====  ==========================================  ==============================  ===========================
+=====  ==========================================  =============================  =====================
+Cycle  Bundle and operations                       Global read                    Global write
+=====  ==========================================  =============================  =====================
 1      input register (u_issue)
 2      dispatch register, after the hazard checks
 3      cluster op register                         cluster address register
 4      operand registers, with bypass; evaluate    station in u_xbar
-5      results written to the local file           SRAM or SRU takes the address   cluster data register
-6                                                  read data register              station in u_xbar
-7                                                  operand registers of the        SRAM or SRU write
+5      results written to the local file           SRAM or SRU takes the address  cluster data register
+6                                                  read data register             station in u_xbar
+7                                                  operand registers of the       SRAM or SRU write
                                                    bundle three behind, and the
                                                    fill register (or M, F0, F1)
 8                                                  fill written to the file
-=====  ==========================================  ==============================  ===========================
+=====  ==========================================  =============================  =====================
 
 The SRAM gives read data after the falling edge of cycle 5, so the read data
 register beside the macro has half a cycle. The returning word is not
@@ -324,12 +324,12 @@ of the window in which they are still in flight.
 Clocks, resets and modes
 ------------------------
 
-=====  =====  ======  ======  ====================================================
-Clock  Port   func    shift   Domain
-=====  =====  ======  ======  ====================================================
-clk    clk    9.6 ns  40 ns   issue, crossbar, banks, SRU, core side of the CSR, clusters
-pclk   pclk   20 ns   40 ns   APB slave
-=====  =====  ======  ======  ====================================================
+=====  ====  ======  =====  ===========================================================
+Clock  Port  func    shift  Domain
+=====  ====  ======  =====  ===========================================================
+clk    clk   9.6 ns  40 ns  issue, crossbar, banks, SRU, core side of the CSR, clusters
+pclk   pclk  20 ns   40 ns  APB slave
+=====  ====  ======  =====  ===========================================================
 
 The clocks are asynchronous. The only crossings are the CSR handshake and the
 reset synchronizers.
@@ -379,18 +379,18 @@ synthesis and are recorded with the run that set them in ``runs/``.
 Budgets
 -------
 
-=================  =========================================================  ====================================
-Item               Budget                                                     Where it is checked
-=================  =========================================================  ====================================
-Setup              9.6 ns at ss_100C_1v60, 5% OCV, 0.3 ns uncertainty         sign-off at both levels, flat timing
-Hold               50 ps uncertainty at ff_n40C_1v95                          sign-off, flat timing
-Clock insertion    6.0 ns pin to every flop and SRAM clock pin, both levels   own script
-Clock skew         0.8 ns across both levels                                  own script
-IR drop            3% a rail: 1.5% cluster, 1.5% top, 6 mW per SRAM           sign-off at both levels
-Cells              22,700 a cluster, 17,000 at the top                        sign-off size, own count
-Latency            3 cycles port to op registers, 4 cycles global read        testbench assertions
-Throughput         512 lane evaluations a cycle at peak                       workload run
-=================  =========================================================  ====================================
+===============  ========================================================  ====================================
+Item             Budget                                                    Where it is checked
+===============  ========================================================  ====================================
+Setup            9.6 ns at ss_100C_1v60, 5% OCV, 0.3 ns uncertainty        sign-off at both levels, flat timing
+Hold             50 ps uncertainty at ff_n40C_1v95                         sign-off, flat timing
+Clock insertion  6.0 ns pin to every flop and SRAM clock pin, both levels  own script
+Clock skew       0.8 ns across both levels                                 own script
+IR drop          3% a rail: 1.5% cluster, 1.5% top, 6 mW per SRAM          sign-off at both levels
+Cells            22,700 a cluster, 17,000 at the top                       sign-off size, own count
+Latency          3 cycles port to op registers, 4 cycles global read       testbench assertions
+Throughput       512 lane evaluations a cycle at peak                      workload run
+===============  ========================================================  ====================================
 
 The top's IR share covers the current that its straps carry to the clusters.
 Sign-off adds each cluster's own power, from the cluster run, to each of its
