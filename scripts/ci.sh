@@ -39,6 +39,8 @@ step cluster-function signoff run signoff/emu_cluster.toml -j "$THREADS" \
 step top-function signoff run signoff/emu_top.toml -j "$THREADS" \
     --only lock,design,bench,mutants --out "$LOG_DIR/signoff-top-function"
 
+step top-bench-four-state make NUM_THREADS=4 bench-four-state
+
 # LAYOUT AT FULL SIZE
 step cluster-layout make NUM_THREADS="$THREADS" cluster-ci
 step top-layout make NUM_THREADS="$THREADS" top-ci
