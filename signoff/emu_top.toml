@@ -61,10 +61,10 @@ report = "build/signoff/emu_cluster/report.json"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "emu_cluster/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and the top's chain segments stitched after the floorplan"
+reason = "scan flops are swapped in and the top's chain segments stitched after the floorplan, ahead of each cluster's chain inputs"
 
 # CROSSINGS
 [[crossing]]
