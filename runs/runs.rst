@@ -7,19 +7,20 @@ timing unless the row says sign-off. Utilization is placed cells and taps over
 the core (macros included at the top). Commits name the tree that made the
 run; a run made on uncommitted files names the commit that first held them.
 
-===  ===========  ===========  ===========  ======  ======  ======  ========  =====  =========  =====  ====================================
-Run  Level        Commit       Stage        WNS     TNS     Hold    Overflow  DRC    Area um2   Util.  Record
-===  ===========  ===========  ===========  ======  ======  ======  ========  =====  =========  =====  ====================================
-R01  emu_cluster  c332f3d      synthesis    n/a     n/a     n/a     n/a       n/a    174,150    n/a    ``r01-cluster-depth.rst``
-R02  emu_cluster  970195e      global rte.  +0.550  0.000   n/a     98% die   n/a    208,360    71.5%  ``r02-cluster-utilization.rst``
-R03  emu_cluster  da1c800      final        +0.094  0.000   +0.065  none      0      255,294    62.0%  ``r03-cluster-route.rst``
-R04  emu_top      5cc4462      global rte.  n/a     n/a     n/a     569 tr.   n/a    n/a        n/a    ``r04-top-hub.rst``
-R05  emu_top      da1c800      place        +0.062  0.000   n/a     n/a       n/a    225,211    64.5%  ``r05-top-reset.rst``
-R08  emu_cluster  16ca728      final        +0.167  0.000   +0.078  none      0      265,352    64.3%  ``r08-cluster-clock.rst``
-R09  emu_top      16ca728      final        +0.421  0.000   +0.076  none      0      242,525    64.7%  ``r09-top-route.rst``
-R07  emu_cluster  da1c800      sign-off     +0.206  0.000   +0.045  none      0      255,294    62.0%  ``r07-cluster-signoff.rst``
-R10  emu_top      3b44fb2      sign-off     -0.241  -0.241  n/a     none      n/a    n/a        n/a    ``r10-top-signoff.rst``
-===  ===========  ===========  ===========  ======  ======  ======  ========  =====  =========  =====  ====================================
+===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
+Run  Level        Commit   Stage        WNS     TNS     Hold    Overflow  DRC  Area um2  Util.  Record
+===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
+R01  emu_cluster  c332f3d  synthesis    n/a     n/a     n/a     n/a       n/a  174,150   n/a    ``r01-cluster-depth.rst``
+R02  emu_cluster  970195e  global rte.  +0.550  0.000   n/a     98% die   n/a  208,360   71.5%  ``r02-cluster-utilization.rst``
+R03  emu_cluster  da1c800  final        +0.094  0.000   +0.065  none      0    255,294   62.0%  ``r03-cluster-route.rst``
+R04  emu_top      5cc4462  global rte.  n/a     n/a     n/a     569 tr.   n/a  n/a       n/a    ``r04-top-hub.rst``
+R05  emu_top      da1c800  place        +0.062  0.000   n/a     n/a       n/a  225,211   64.5%  ``r05-top-reset.rst``
+R06  both         1f360b2  function     n/a     n/a     n/a     n/a       n/a  n/a       n/a    ``r06-function.rst``
+R07  emu_cluster  da1c800  sign-off     +0.206  0.000   +0.045  none      0    255,294   62.0%  ``r07-cluster-signoff.rst``
+R08  emu_cluster  16ca728  final        +0.167  0.000   +0.078  none      0    265,352   64.3%  ``r08-cluster-clock.rst``
+R09  emu_top      16ca728  final        +0.421  0.000   +0.076  none      0    242,525   64.7%  ``r09-top-route.rst``
+R10  emu_top      3b44fb2  sign-off     -0.241  -0.241  n/a     none      n/a  n/a       n/a    ``r10-top-signoff.rst``
+R11  emu_cluster  8d21dde  sign-off     +0.199  0.000   +0.066  none      0    262,975   63.8%  ``r11-cluster-signoff.rst``
+R12  emu_top      8d21dde  sign-off     -0.340  -0.417  n/a     none      n/a  n/a       n/a    ``r12-top-signoff.rst``
+===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
-The function runs (bench, coverage, mutants) are recorded in
-``r06-function.rst``.

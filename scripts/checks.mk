@@ -67,3 +67,9 @@ print-cluster-ci-stage:
 	@echo $(cluster_CI_STAGE)
 print-top-ci-stage:
 	@echo $(top_CI_STAGE)
+
+# Both levels to GDS, the sign-off command at each and the project's own
+# checks. It takes over an hour and runs outside CI.
+.PHONY: signoff
+signoff:
+	BUILD=$(BUILD) NUM_THREADS=$(NUM_THREADS) scripts/signoff.sh

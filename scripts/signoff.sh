@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# Rebuilds both levels to GDS, runs the sign-off command on each and then
+# the project's own checks, keeping on after a failure so that every result
+# is seen. Called by make signoff.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS=${NUM_THREADS:-8}
+BUILD=${BUILD:-build}
+LOG_DIR=$BUILD/signoff-logs
+mkdir -p "$LOG_DIR"
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    if "$@" >"$LOG_DIR/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "    passed"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "    FAILED, last lines of $LOG_DIR/$name.log:"
+        tail -n 20 "$LOG_DIR/$name.log" | sed 's/^/    | /'
+    fi
+}
+
+# LAYOUT
+step layout make BUILD="$BUILD" NUM_THREADS="$THREADS" all
+
+# SIGN-OFF
+# The cluster goes first, because the top reads its report.
+step signoff-cluster signoff run signoff/emu_cluster.toml -D build="$BUILD" -j "$THREADS" \
+    --out "$BUILD/signoff/emu_cluster"
+step signoff-top signoff run signoff/emu_top.toml -D build="$BUILD" -j "$THREADS" \
+    --out "$BUILD/signoff/emu_top"
+
+# OWN CHECKS
+for target in bench-four-state cluster-check-floorplan top-check-floorplan \
+        cluster-scan-shift top-scan-shift xcheck xcheck-netlist \
+        flat-timing clock-tree-check bus-plan-check; do
+    step "$target" make BUILD="$BUILD" NUM_THREADS="$THREADS" "$target"
+done
+
+echo
+if ((failed)); then
+    echo "failed: ${failures[*]}"
+fi
+echo "signoff: $passed passed, $failed failed"
+((failed == 0))
