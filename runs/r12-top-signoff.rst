@@ -41,3 +41,25 @@ Diagnosis and what followed:
   figures in ``doc/timing.rst``.
 - antenna: the SRAM write data pins at the ends of long write legs. The
   flow's repair puts diodes on the nets but not next to these pins. Open.
+
+Second part, on the same layout with the ``[[inserted]]`` change, after the
+cluster's run R11 had written its report (``--only
+equiv,power,ir,drc,lvs,electrical,levels``, 30 minutes at ``-j 8``), and
+``--only rtl``::
+
+  PASS  equiv        6 of 6 items passed
+          note: compared only with scan_en = 0, emu_cluster/scan_in* = 0
+  PASS  rtl          6 of 6 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  power        4 of 4 items passed
+          note: each emu_cluster counts with the 34.25 mW of its own run
+  PASS  ir           2 of 2 items passed
+  PASS  lvs          11 of 11 items passed
+  PASS  drc          3 of 3 items passed
+  OPEN  levels       emu_cluster: build/signoff/emu_cluster/report.json says FAIL
+  figures: power_mw=297.53
+
+So the top's open items on this layout are setup on the gr_data legs,
+antenna ratios at the SRAM write data pins, the cluster's own verdict and
+the record. The power run confirms that the top's IR analysis draws each of
+the four clusters at its own run's 34.25 mW, on top of 6 mW for each SRAM.
