@@ -20,9 +20,10 @@ clock_tree_synthesis -keep_tree
 # BALANCE
 # A pad adds about 0.2 ns at ss_100C_1v60. The slew bound applies to the
 # placement estimate at the slow corner. Extracted at the typical corner the
-# flops' clock edges came to 0.84 of it, so 0.17 ns keeps them under the
-# 0.15 ns that sign-off allows.
+# flops' clock edges came to up to 0.92 of it (156 ps at four pins in run
+# R11 under a bound of 0.17 ns), so 0.14 ns keeps them under the 0.15 ns
+# that sign-off allows.
 set clock_tree_built 1
 read_constraints
-balance_clock_tree $clock_net clkbuf_2 0.2 {{sdlclkp_4 sdlclkp_2 sdlclkp_1} {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1}} 0.17
+balance_clock_tree $clock_net clkbuf_2 0.2 {{sdlclkp_4 sdlclkp_2 sdlclkp_1} {clkbuf_16 clkbuf_8 clkbuf_4 clkbuf_2 clkbuf_1}} 0.14
 detailed_placement
