@@ -26,7 +26,7 @@ cluster_PARAMS ?=
 cluster_BLACKBOXES :=
 cluster_MACRO_LEFS :=
 cluster_MACRO_LIBS :=
-cluster_NEEDS :=
+cluster_NEEDS := $(MACROS)/stamp
 cluster_VIEW_STAGE ?= final
 cluster_CI_STAGE ?= final
 cluster_CLOCKS := clk
@@ -40,7 +40,7 @@ top_RTL := $(sort $(wildcard rtl/*.sv))
 top_SDC := constraints/emu_top.sdc
 top_PARAMS ?=
 top_BLACKBOXES := emu_cluster
-top_MACRO_LEFS := $(MACROS)/$(SRAM).lef $(CLUSTER_VIEWS)/emu_cluster.lef
+top_MACRO_LEFS := $(MACROS)/$(SRAM).lef $(CLUSTER_VIEWS)/emu_cluster_flow.lef
 top_MACRO_LIBS := $(MACROS)/$(SRAM).lib $(CLUSTER_VIEWS)/emu_cluster_CORNER.lib
 top_NEEDS := $(MACROS)/stamp $(CLUSTER_VIEWS)/stamp
 top_CI_STAGE ?= final
@@ -59,7 +59,7 @@ SETUP_CORNER := ss_100C_1v60
 # the result of the stage before it. The level's own floorplan, clock and
 # ECO scripts belong to their stages, and its other files to all of them.
 COMMON := tools/flow.mk flow/stamp.sh flow/lib/platform.tcl
-LAYOUT_COMMON := $(COMMON) flow/lib/common.tcl flow/lib/settings.tcl tools/layout.tcl
+LAYOUT_COMMON := $(COMMON) flow/lib/common.tcl flow/lib/settings.tcl tools/layout.tcl $(MACROS)/sky130_fd_sc_hd.lef
 synth_SCRIPTS := $(COMMON) tools/synth.tcl
 floorplan_SCRIPTS := $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/outline.tcl flow/lib/pdn.tcl flow/lib/scan.tcl
 place_SCRIPTS := $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl
@@ -195,13 +195,14 @@ cluster-views: $(CLUSTER_VIEWS)/stamp
 $(CLUSTER_VIEWS)/stamp: $(BUILD)/emu_cluster/$(cluster_VIEW_STAGE)/stamp FORCE
 	$(call run_stage,emu_cluster views,view,$(foreach corner,abstract $(CORNERS),EMU_VIEW=$(corner) EMU_MODE=view EMU_VIEW_STAGE=$(cluster_VIEW_STAGE) $(call layout_env,cluster,views) $(call layout,flow/lib/views.tcl,$(@D)/views_$(corner).log) &&) true,$(views_SCRIPTS) $(cluster_SDC) $(call result_layout,emu_cluster,$(cluster_VIEW_STAGE)))
 
-# SRAM VIEWS
-# Run-time copies of the kit's views: antenna gate area on the LEF's inputs,
-# and no 0.04 ns transition limit on address and mask pins in the Liberty.
-# The limit stays in sign-off.
+# SRAM AND CELL VIEWS
+# Run-time copies of the kit's views: antenna gate area on the SRAM LEF's
+# inputs, no 0.04 ns transition limit on address and mask pins in the
+# SRAM Liberty (the limit stays in sign-off), and the cells' LEF with no
+# gate area on the diode cell, which the layout stages read.
 macros: $(MACROS)/stamp
 $(MACROS)/stamp: FORCE
-	$(call run_stage,macros,$(SRAM),tclsh flow/macro_views.tcl $(SRAM) $(MACROS),flow/macro_views.tcl flow/stamp.sh $(SRAM_KIT_LEF) $(SRAM_KIT_LIB))
+	$(call run_stage,macros,$(SRAM),tclsh flow/macro_views.tcl $(SRAM) $(MACROS),flow/macro_views.tcl flow/stamp.sh $(SRAM_KIT_LEF) $(SRAM_KIT_LIB) $(KIT_CELLS)/lef/sky130_fd_sc_hd.lef)
 
 # CI
 ci:

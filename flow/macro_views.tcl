@@ -56,3 +56,32 @@ if {$removed == 0} {
 write_file $out/$cell.lib [join $lines \n]
 
 puts "$cell: antenna gate area on $inputs input pins, $removed transition limits removed"
+
+# CELL LEF FOR THE LAYOUT TOOL'S ANTENNA MODEL
+# The kit's LEF gives the diode cell a gate area as well as its diffusion
+# area. The layout tool counts that as gate area, so that each diode it adds
+# divides the ratio of the net by up to eight in its own count, while the
+# sign-off's antenna check counts the diode as diffusion alone (run R12:
+# ratios of 2605 in the layout tool against 21481 in sign-off on the same
+# net). The layout stages read this copy, whose diode has diffusion area
+# only; every other line is the kit's.
+set cells_kit $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lef/sky130_fd_sc_hd.lef
+set diode sky130_fd_sc_hd__diode_2
+set lines {}
+set macro ""
+set dropped 0
+foreach line [split [read_file $cells_kit] \n] {
+  if {[regexp {^MACRO\s+(\S+)} $line -> name]} {
+    set macro $name
+  }
+  if {$macro eq $diode && [regexp {^\s*ANTENNAGATEAREA\s} $line]} {
+    incr dropped
+    continue
+  }
+  lappend lines $line
+}
+if {$dropped != 1} {
+  error "expected one gate area on $diode in $cells_kit, found $dropped"
+}
+write_file $out/sky130_fd_sc_hd.lef [join $lines \n]
+puts "sky130_fd_sc_hd: gate area taken off $diode"

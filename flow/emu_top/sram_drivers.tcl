@@ -12,6 +12,15 @@
 # up to 1.5 ns). Detailed placement makes the new places legal.
 set sram_driver_chain {clkbuf_8 clkinv_16 clkinv_16}
 
+# A write data pin takes a gate area of 0.06 um2 in the run-time LEF. The
+# long write legs reach it on met4 and met5, and a wire of that length over
+# so small a gate breaks the antenna side-area ratio, which diodes beside
+# the pin raise too little (run R12: 58 nets, up to 30458 against 3584).
+# Each such pin therefore gets a buffer beside it, whose input of 0.99 um2
+# takes the long wire, and the short net behind it stays on the lower
+# layers.
+set sram_write_driver buf_12
+
 # A cell placed beside an SRAM pin stands at the edge of the rows that face
 # the pin, centred on it. Step n moves it n rows on: along a west or east
 # edge, and away from a north or south edge.
@@ -78,6 +87,7 @@ proc place_sram_drivers {} {
   set registers 0
   set chains 0
   set constants 0
+  set writes 0
   set held {}
 
   dict for {key sram} [emu_srams] {
@@ -120,6 +130,30 @@ proc place_sram_drivers {} {
         continue
       }
 
+      # WRITE DATA DRIVERS
+      if {[regexp {^din0\[(\d+)\]$} $pin -> bit]} {
+        if {[held_constant $net]} {
+          incr constants
+          continue
+        }
+        set base bank${bank}_${half}_din0_$bit
+        set master [[ord::get_db] findMaster $::cell_prefix$::sram_write_driver]
+        set driver [odb::dbInst_create $block $master ${base}_driver]
+        set output [odb::dbNet_create $block ${base}_net]
+        $iterm disconnect
+        foreach driver_pin [$driver getITerms] {
+          switch [[$driver_pin getMTerm] getIoType] {
+            INPUT  { $driver_pin connect $net }
+            OUTPUT { $driver_pin connect $output }
+          }
+        }
+        $iterm connect $output
+        place_beside $driver $sram $iterm 0
+        lappend held $driver $output
+        incr writes
+        continue
+      }
+
       # ADDRESS AND MASK DRIVERS
       # A net that a tie cell holds constant never switches and is left
       # as it is.
@@ -159,5 +193,5 @@ proc place_sram_drivers {} {
   foreach object $held {
     $object setDoNotTouch 1
   }
-  puts "SRAM neighbours: $registers read data cells moved, $chains driver chains added, $constants constant pins left"
+  puts "SRAM neighbours: $registers read data cells moved, $chains driver chains and $writes write data buffers added, $constants constant pins left"
 }

@@ -8,6 +8,9 @@ file mkdir $stage_dir
 set_thread_count $::env(NUM_THREADS)
 
 source flow/lib/platform.tcl
+# The layout stages read the cells' LEF from the run-time copy that the
+# Makefile's macros target writes (the diode cell without gate area).
+set cell_lefs [lreplace $cell_lefs 0 0 [file dirname $build]/macros/sky130_fd_sc_hd.lef]
 source flow/lib/settings.tcl
 source tools/layout.tcl
 source flow/$level/setup.tcl

@@ -21,6 +21,24 @@ read_constraints
 # ABSTRACT
 if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $stage_dir/$level.lef
+
+  # The abstract gives each input's gate area for the layer through which
+  # the block reaches its gate (LAYER met4). The layout tool then counts the
+  # gate only from that layer up, while the sign-off's antenna check counts
+  # it on the pin's own layer too (run R12: met3 wires at cluster pins over
+  # the ratio in sign-off alone). The level above lays out with this copy,
+  # whose gate areas hold for every layer; sign-off reads the abstract.
+  set file [open $stage_dir/$level.lef]
+  set text [read $file]
+  close $file
+  set count [regsub -all -line {^(\s*ANTENNAGATEAREA\s+[0-9.]+)\s+LAYER\s+\S+\s*;} $text {\1 ;} text]
+  if {$count == 0} {
+    stage_error "no gate area with a layer in $stage_dir/$level.lef"
+  }
+  set file [open $stage_dir/${level}_flow.lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "Abstract: $count gate areas made to hold on every layer in ${level}_flow.lef"
   exit 0
 }
 
