@@ -9,4 +9,5 @@ clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
 
 set_propagated_clock [get_clocks clk]
 estimate_parasitics -placement
+balance_block_clocks placement
 check_clock_budget cts

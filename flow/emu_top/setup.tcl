@@ -30,6 +30,18 @@ foreach cluster {0 2 1 3} {
 }
 lappend scan_chains {pclk scan_in[16] scan_out[16]}
 
+# TIMING
+# Repair after the clock tree aims 0.25 ns past zero. Sign-off read the
+# gr_data legs 0.09 ns below the flow's final slack (+0.077 against +0.169
+# ns, on the layout of commit f4555c6 with the read data registers beside
+# the SRAMs), and repair with no margin left the last buffer of a leg at
+# drive 2 into 74 fF. Placement keeps no margin: repair with one there
+# moved loads of three seq_op_bundle ports off their port buffers, which
+# sign-off's port buffer check then failed.
+if {$::env(EMU_STAGE) ni {floorplan place}} {
+  set setup_margin 0.25
+}
+
 # CLOCK TREE
 # The budget of both levels: the latest arrival at a flop or SRAM clock pin,
 # and the spread of those arrivals, at ss_100C_1v60 with the late derate.

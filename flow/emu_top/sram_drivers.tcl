@@ -100,32 +100,42 @@ proc place_sram_drivers {} {
       }
 
       # READ DATA
-      # The loads of dout1 go beside the pin. A load that is no register
-      # takes the registers that it feeds along.
+      # The loads of dout1 go beside the pin. Timed placement may have put
+      # buffers or inverters between the pin and its read data register;
+      # these are followed, and the chain and the register behind it are
+      # moved beside the pin, one row further for each cell of the chain,
+      # so that the register stands beside the SRAM as the pipeline plan
+      # has it.
       if {[string match dout1* $pin]} {
         lappend held $net
-        foreach load [$net getITerms] {
-          set inst [$load getInst]
-          if {$inst eq $sram || [$load getIoType] ne "INPUT"} {
-            continue
-          }
-          place_beside $inst $sram $iterm 0
-          incr registers
-          if {[[$inst getMaster] isSequential]} {
-            continue
-          }
-          foreach output [$inst getITerms] {
-            if {[$output getIoType] ne "OUTPUT" || [$output getNet] eq "NULL"} {
-              continue
-            }
-            foreach next [[$output getNet] getITerms] {
-              set register [$next getInst]
-              if {[$next getIoType] eq "INPUT" && [[$register getMaster] isSequential]} {
-                place_beside $register $sram $iterm 1
-                incr registers
+        set front [list $net]
+        set step 0
+        while {[llength $front] > 0 && $step < 6} {
+          set next {}
+          foreach front_net $front {
+            foreach load [$front_net getITerms] {
+              set inst [$load getInst]
+              if {$inst eq $sram || [$load getIoType] ne "INPUT"} {
+                continue
+              }
+              place_beside $inst $sram $iterm $step
+              incr registers
+              set inputs 0
+              foreach input [$inst getITerms] {
+                incr inputs [$input isInputSignal]
+              }
+              if {[[$inst getMaster] isSequential] || $inputs != 1} {
+                continue
+              }
+              foreach output [$inst getITerms] {
+                if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                  lappend next [$output getNet]
+                }
               }
             }
           }
+          set front $next
+          incr step
         }
         continue
       }

@@ -31,6 +31,12 @@ if {$clock_repair_on_routes && [llength [info procs even_out_clock_trees]] > 0} 
   estimate_parasitics -global_routing
 }
 
+# A level may balance the clocks of its hardened blocks against its own
+# sinks on the global routes.
+if {[llength [info procs balance_block_clocks]] > 0} {
+  balance_block_clocks global_routing
+}
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
