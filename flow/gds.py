@@ -39,5 +39,9 @@ empty = sorted(cell.name for cell in layout.each_cell()
 if empty:
     raise RuntimeError("gds: %d cells without layout, such as %s" % (len(empty), ", ".join(empty[:5])))
 
-layout.write(out)
+# The stream carries no dates, so that the same database always gives the
+# same file, which sign-off's levels check compares by content.
+save = pya.SaveLayoutOptions()
+save.gds2_write_timestamps = False
+layout.write(out, save)
 print("gds: %s written, %d pin shapes copied to drawing" % (out, copied))

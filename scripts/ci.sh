@@ -34,10 +34,11 @@ for tool in signoff make python3 openroad klayout; do
 done
 
 # FUNCTION
+# From RTL freeze on (README.rst) the coverage bar is held in CI as well.
 step cluster-function signoff run signoff/emu_cluster.toml -j "$THREADS" \
-    --only lock,design,bench,mutants --out "$LOG_DIR/signoff-cluster-function"
+    --only lock,design,bench,mutants,coverage --out "$LOG_DIR/signoff-cluster-function"
 step top-function signoff run signoff/emu_top.toml -j "$THREADS" \
-    --only lock,design,bench,mutants --out "$LOG_DIR/signoff-top-function"
+    --only lock,design,bench,mutants,coverage --out "$LOG_DIR/signoff-top-function"
 
 step top-bench-four-state make NUM_THREADS=4 bench-four-state
 
