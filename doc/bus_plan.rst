@@ -11,9 +11,8 @@ The clusters carry no feedthrough, and no bit has to find a met5 track over
 a cluster.
 
 The figures below were measured with ``make bus-plan-measure`` in the
-routed top, final stage, built at commit e503c15 with the working tree's
-changes to the flow scripts, which the commit does not hold yet. They must
-be measured again after every new placement of the top.
+routed top, final stage, of the flow at commit 0d4b43d (run R15). They
+must be measured again after every new placement of the top.
 ``make bus-plan-check`` holds the routed top to this note. It reads every
 figure that it checks from the tables below whose first column is headed
 Bus, Rule or Read pins, so these tables are the only record of them.
@@ -140,7 +139,7 @@ none, and every bus has 0 stations between its ends.
 Measured figures
 ----------------
 
-The tables give the routed top of the final stage, commit e503c15.
+The tables give the routed top of the final stage, commit 0d4b43d (run R15).
 
 - Length is the Manhattan distance between the centres of the start and end
   pins of the longest bit.
@@ -156,66 +155,66 @@ The tables give the routed top of the final stage, commit e503c15.
 ==============  ===========  =========  ========  =========  ==========
 Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
 ==============  ===========  =========  ========  =========  ==========
-dispatch0       448          met1-met5  0         63         5.12
-dispatch1       2832         met1-met5  0         403        4.92
-dispatch2       515          met1-met4  0         63         5.12
-dispatch3       2838         met1-met5  0         357        4.60
-read_request0   1317         met1-met5  0         26         6.14
-read_request1   1480         met1-met5  0         29         5.88
-read_request2   1385         met1-met4  0         38         6.09
-read_request3   1447         met1-met4  0         29         5.84
-write_request0  1396         met1-met5  0         147        5.52
-write_request1  1046         met1-met5  0         104        5.42
-write_request2  1716         met1-met5  0         161        5.62
-write_request3  1084         met1-met5  0         65         5.59
-read_data0      2596         met1-met5  0         396        3.61
-read_data1      2557         met1-met5  0         397        3.74
-read_data2      2821         met1-met5  0         385        3.57
-read_data3      2241         met1-met5  0         374        3.62
+dispatch0       451          met1-met4  0         34         5.14
+dispatch1       2802         met1-met5  0         403        5.44
+dispatch2       502          met1-met4  0         41         5.55
+dispatch3       2834         met1-met5  0         403        5.40
+read_request0   1274         met1-met4  0         35         6.07
+read_request1   1436         met1-met5  0         32         5.18
+read_request2   1397         met1-met5  0         43         5.83
+read_request3   1589         met1-met5  0         36         5.68
+write_request0  1438         met1-met5  0         192        5.84
+write_request1  1014         met1-met5  0         129        4.87
+write_request2  1536         met1-met5  0         153        5.94
+write_request3  1201         met1-met5  0         53         5.54
+read_data0      2827         met1-met5  0         579        3.31
+read_data1      2887         met1-met5  0         590        3.97
+read_data2      2816         met1-met5  0         561        3.31
+read_data3      2880         met1-met5  0         562        3.88
 ==============  ===========  =========  ========  =========  ==========
 
 ==============  ===========  =========  ========  =========  ==========
 Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
 ==============  ===========  =========  ========  =========  ==========
-bank0_lo_read   1806         met1-met5  0         87         5.35
-bank0_hi_read   2283         met1-met5  0         87         5.37
-bank1_lo_read   1255         met1-met5  0         82         5.09
-bank1_hi_read   1731         met1-met5  0         83         5.07
-bank2_lo_read   2168         met1-met5  0         85         5.01
-bank2_hi_read   2645         met1-met5  0         85         5.01
-bank3_lo_read   1381         met1-met5  0         81         5.40
-bank3_hi_read   1858         met1-met5  0         81         5.33
-bank0_lo_write  2201         met1-met5  0         324        4.43
-bank0_hi_write  2687         met1-met5  0         366        3.98
-bank1_lo_write  1692         met1-met5  0         327        4.32
-bank1_hi_write  2222         met1-met5  0         369        4.22
-bank2_lo_write  1858         met1-met5  0         361        4.12
-bank2_hi_write  2268         met1-met5  0         371        3.78
-bank3_lo_write  1789         met1-met5  0         367        4.07
-bank3_hi_write  2640         met1-met5  0         366        4.07
-bank0_lo_dout   725          met1-met4  0         41         2.23
-bank0_hi_dout   1528         met1-met5  0         76         1.96
-bank1_lo_dout   12           met1-met4  0         32         2.49
-bank1_hi_dout   1426         met1-met5  0         79         2.45
-bank2_lo_dout   703          met1-met4  0         58         2.64
-bank2_hi_dout   1228         met1-met5  0         75         2.58
-bank3_lo_dout   545          met1-met4  0         43         2.32
-bank3_hi_dout   1128         met1-met5  0         69         2.35
+bank0_lo_read   1846         met1-met5  0         89         4.70
+bank0_hi_read   2323         met1-met5  0         89         4.70
+bank1_lo_read   1271         met1-met5  0         82         5.23
+bank1_hi_read   1747         met1-met5  0         82         4.96
+bank2_lo_read   2234         met1-met5  0         88         4.78
+bank2_hi_read   2710         met1-met5  0         88         4.78
+bank3_lo_read   1447         met1-met5  0         84         5.07
+bank3_hi_read   1923         met1-met5  0         84         4.55
+bank0_lo_write  2273         met1-met5  0         310        4.23
+bank0_hi_write  2753         met1-met5  0         360        4.07
+bank1_lo_write  1683         met1-met5  0         345        4.13
+bank1_hi_write  2974         met1-met5  0         365        4.13
+bank2_lo_write  1935         met1-met5  0         354        4.61
+bank2_hi_write  2167         met1-met5  0         355        4.19
+bank3_lo_write  1804         met1-met5  0         363        4.32
+bank3_hi_write  2333         met1-met5  0         360        4.35
+bank0_lo_dout   14           met1-met4  0         35         2.37
+bank0_hi_dout   15           met1-met4  0         61         2.39
+bank1_lo_dout   13           met1-met4  0         32         2.39
+bank1_hi_dout   14           met1-met4  0         64         2.73
+bank2_lo_dout   25           met1-met4  0         42         2.65
+bank2_hi_dout   24           met1-met4  0         62         2.73
+bank3_lo_dout   25           met1-met4  0         46         2.20
+bank3_hi_dout   28           met1-met4  0         62         2.64
 ==============  ===========  =========  ========  =========  ==========
 
 =============  ===========  =========  ========  =========  ==========
 Bus            Length (um)  Layers     Stations  Repeaters  Slack (ns)
 =============  ===========  =========  ========  =========  ==========
-sru_read_data  217          met1-met5  0         10         7.12
-stim_avail     1330         met1-met5  0         62         3.83
-resp_space     1891         met1-met5  0         51         4.25
-assignments    1136         met1-met4  0         9          1.78
-sru_status     1328         met1-met5  0         76         5.37
-sequencer      1733         met1-met5  0         754        1.41
-dma_in         2618         met1-met5  0         228        1.55
-dma_out        1365         met1-met5  0         146        3.52
-apb_in         510          met1-met5  0         22         7.60
-apb_out        473          met1-met4  0         24         10.06
+sru_read_data  238          met1-met4  0         21         7.34
+stim_avail     1436         met1-met5  0         66         3.94
+resp_space     1764         met1-met5  0         60         4.36
+assignments    1149         met1-met4  0         12         2.61
+sru_status     993          met1-met5  0         55         5.46
+sequencer      1588         met1-met5  0         1007       1.26
+dma_in         2588         met1-met5  0         286        1.37
+dma_out        1381         met1-met5  0         217        3.31
+apb_in         729          met1-met4  0         61         7.00
+apb_out        741          met1-met5  0         78         10.20
 =============  ===========  =========  ========  =========  ==========
 
 No cell of any bus lies inside a cluster outline, and no wire of a bus
@@ -223,15 +222,15 @@ reaches further into a cluster than the cluster's own pins. Repeater
 counts and slacks are recorded for reference and are not checked, since
 every repair changes them.
 
-The longest legs are the dispatch buses to the southern clusters (2.8 mm),
-the read data to cluster 2 (2.8 mm) and the buses to the outer macros of
-banks 0, 2 and 3 (2.6 to 2.7 mm). Each meets timing with 3.57 ns or more
-to spare. The least slack is on the port buses from the sequencer and the
-DMA neighbor (1.41 and 1.55 ns), which have only the part of the cycle that
-their input delays leave. The SRU's resp_space register stands at the north
-end of the hub (y 2455 um) beside the issue unit that reads it, so its
-update from dma_resp_ready at the south edge is the longest of the DMA legs
-(2.6 mm).
+The longest legs are the write bus to the outer macro of bank 1 (3.0 mm),
+the read data to the four clusters from the registers beside the banks
+(2.8 to 2.9 mm) and the dispatch buses to the southern clusters (2.8 mm).
+Each meets timing with 3.31 ns or more to spare. The least slack is on the
+port buses from the sequencer and the DMA neighbor (1.26 and 1.37 ns),
+which have only the part of the cycle that their input delays leave. The
+SRU's resp_space register stands at the north end of the hub beside the
+issue unit that reads it, so its update from dma_resp_ready at the south
+edge is among the longest of the DMA legs (2.6 mm).
 
 Budgets
 ~~~~~~~
@@ -266,30 +265,32 @@ hub through share  1090    0.75 x 2.137 x 680.56
 
 We cut the routed hub every micron over the height of the bank rows and
 count the met2 and met4 wires that cross each cut. The buses of this plan
-take most tracks at y 1210.1 um, 39.6 um below the top of the south
+take most tracks at y 1178.1 um, 71.6 um below the top of the south
 bank row:
 
 ====================================  ========  ======
 Buses at the cut                      Estimate  Routed
 ====================================  ========  ======
-dispatch to the clusters              204       135
-read and write requests               176       40
-read data to the clusters             128       237
-bank read and write ports             168       495
-bank read data (dout1)                128       34
-SRU port of the crossbar (read data)  136       7
-SRU lines to the issue unit           18        2
-SRU status to the CSR                 129       70
-sequencer and DMA ports                         92
-total                                 1087      1112
+dispatch to the clusters              204       164
+read and write requests               176       70
+read data to the clusters             128       272
+bank read and write ports             168       422
+bank read data (dout1)                128       0
+SRU port of the crossbar (read data)  136       6
+SRU lines to the issue unit           18        3
+SRU status to the CSR                 129       77
+sequencer and DMA ports                         74
+total                                 1087      1088
 ====================================  ========  ======
 
-The buses take 1112 tracks, 22 more than their share, so
-``hub_tracks`` fails. Besides these, 2 of their wires cross the cut on met3
-and 1 on met5. All nets take 1492 tracks at y 1213.1 um, more than the
-1454 (2.137 x 680.56) that the global router's adjustments leave.
-Detailed routing found the rest in the share that the adjustments hold
-back, and the route has no violation.
+The buses take 1088 tracks, 2 fewer than their share, so ``hub_tracks``
+passes. Besides these, 4 of their wires cross the cut on met3 and 1 on
+met5. All nets take 1480 tracks at y 1178.1 um, more than the 1454 (2.137
+x 680.56) that the global router's adjustments leave. Detailed routing
+found the rest in the share that the adjustments hold back, and the route
+has no violation. With the read data registers beside their SRAMs the
+dout1 wires no longer cross the cut, and the read data to the clusters
+crosses it instead, from the registers of the north banks.
 
 The cut lies in the south bank row beside the crossbar, as the floorplan
 expected, but the mix of wires differs from its estimate. Each bank takes
@@ -329,33 +330,28 @@ Rule                     Limit
 dout1 register distance  150 um
 =======================  ======
 
-In the routed top this holds for the inner macro of bank 1 only:
+In the routed top (run R15) this holds for every macro:
 
 =================  =============  =============
 Macro              Beyond 150 um  Farthest (um)
 =================  =============  =============
-u_bank0.u_sram_lo  9 of 32        725
-u_bank0.u_sram_hi  32 of 32       1528
-u_bank1.u_sram_lo  0 of 32        12
-u_bank1.u_sram_hi  30 of 32       1426
-u_bank2.u_sram_lo  20 of 32       703
-u_bank2.u_sram_hi  31 of 32       1228
-u_bank3.u_sram_lo  11 of 32       545
-u_bank3.u_sram_hi  30 of 32       1128
+u_bank0.u_sram_lo  0 of 32        14
+u_bank0.u_sram_hi  0 of 32        15
+u_bank1.u_sram_lo  0 of 32        13
+u_bank1.u_sram_hi  0 of 32        14
+u_bank2.u_sram_lo  0 of 32        25
+u_bank2.u_sram_hi  0 of 32        24
+u_bank3.u_sram_lo  0 of 32        25
+u_bank3.u_sram_hi  0 of 32        28
 =================  =============  =============
 
-Timing-driven placement buffered the dout1 nets before the SRAM neighbour
-step ran. That step moves the first load of each dout1 pin beside the pin,
-and moves a register only when it loads that first cell. In the placed top
-163 of the 256 dout1 pins reach their register through two or more buffers
-or inverters, and these are exactly the registers that stand beyond
-150 um. The first cell of each stands beside its pin, and the register
-stays in the hub. The load on each dout1 pin is therefore one cell a few um
-away, within the pin's limit, and every bank read data bus meets timing
-with 1.96 ns or more to spare. The registers themselves do not stand
-beside the macros, so ``register_distance`` fails for seven macros. To
-place them as planned, the SRAM neighbour step must follow each dout1 net
-through buffers and inverters to its register.
+Timing-driven placement buffers the dout1 nets before the SRAM neighbour
+step runs, and in the layout of run R09 163 of the 256 dout1 pins reached
+their register through two or more buffers or inverters, with the
+register left in the hub up to 1528 um away. The SRAM neighbour step now
+follows each dout1 net through buffers and inverters to its register and
+moves the chain and the register beside the pin, one row further for each
+cell. Every bank read data bus then spans 13 to 28 um.
 
 Check
 -----
@@ -394,13 +390,7 @@ BUS_PLAN_STAGE=place``), but before routing the layer and hub checks fail
 for want of wires. ``make bus-plan-measure`` prints the figures of every
 bus for these tables, with the slack in the functional mode.
 
-On the routed top 302 of 310 checks pass. These fail:
-
-- ``register_distance`` of seven macros (see Read data registers);
-- ``hub_tracks``, with 1112 tracks against 1090 (see Hub cut).
-
-A clean build of the same sources into another folder gives the same
-figures and the same failures.
+On the routed top of run R15 all 310 checks pass.
 
 ``make bus-plan-faults`` writes two faulty copies of the database as DEF
 under ``build/bus/faults/`` and expects the check to fail on each:
@@ -412,11 +402,11 @@ moved-register  the read data register of bank 1, bit 11, moves 300 um east into
 added-station   a register between the dispatch register and op_slot[50] of cluster 3
 ==============  =========================================================================
 
-Both faults fail as expected, and no other check fails on them that
-passes on the routed top::
+On the routed top of run R15 both faults fail as expected, and no other
+check fails on them that passes on the routed top::
 
   moved-register: FAIL bank1_lo_dout/length: 312 um (u_bank1.u_sram_lo.u_macro/dout1[11] to
-    u_xbar.u_read_bank1.data[11]$_DFFE_PP_/D), expected 12 um +/- 10%
+    u_xbar.u_read_bank1.data[11]$_DFFE_PP_/D), expected 13 um +/- 10%
   moved-register: FAIL bank1_lo_dout/register_distance: 1 of 32 registers beyond 150 um,
     farthest 312 um (...), expected none
   added-station: FAIL dispatch3/stations: 1 between the ends, expected 0

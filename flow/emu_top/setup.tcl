@@ -37,8 +37,9 @@ lappend scan_chains {pclk scan_in[16] scan_out[16]}
 # the SRAMs), and repair with no margin left the last buffer of a leg at
 # drive 2 into 74 fF. Placement keeps no margin: repair with one there
 # moved loads of three seq_op_bundle ports off their port buffers, which
-# sign-off's port buffer check then failed.
-if {$::env(EMU_STAGE) ni {floorplan place}} {
+# sign-off's port buffer check then failed. Scripts that read this file
+# outside a stage (the project's checks) repair nothing.
+if {[info exists ::env(EMU_STAGE)] && $::env(EMU_STAGE) ni {floorplan place}} {
   set setup_margin 0.25
 }
 
