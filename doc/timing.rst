@@ -116,89 +116,78 @@ Left out
 Results
 -------
 
-The run used the final stage of both levels, built at commit e503c15 with
-the working tree's changes to the flow scripts, which the commit does not
-hold yet. The top had 42,135 timed endpoints. Every session passed.
+Run R15 used the final stage of both levels of the flow at commit 0d4b43d.
+The top had 41,855 timed endpoints. Every session passed.
 
 =====  ============  =====  =========  ========  =======
 Mode   Corner        Check  WNS (ns)   TNS (ns)  Failing
 =====  ============  =====  =========  ========  =======
-func   ss_100C_1v60  setup  +0.278     0         0
-func   ff_n40C_1v95  hold   +0.031     0         0
-shift  ss_100C_1v60  setup  +1.543     0         0
-shift  ff_n40C_1v95  hold   +0.031     0         0
+func   ss_100C_1v60  setup  +0.340     0         0
+func   ff_n40C_1v95  hold   +0.094     0         0
+shift  ss_100C_1v60  setup  +2.066     0         0
+shift  ff_n40C_1v95  hold   +0.094     0         0
 =====  ============  =====  =========  ========  =======
 
-The worst functional setup paths lie inside the clusters, alike in all
-four (``entry_q[7]`` to ``operand_q[95]``). The worst hold paths run from
+The worst functional setup path lies inside a cluster (``entry_q[18]`` to
+``operand_q[240]`` of ``u_cluster1``). The worst hold paths run from
 ``seq_op_bundle`` to the issue unit's skid buffer, and the worst shift
 setup paths from ``u_csr.req_index`` to ``u_csr.ack_rdata``. At the
 cluster boundary:
 
-========  ======================================  ====================================
-Path      Setup, func, ss_100C_1v60               Hold, func, ff_n40C_1v95
-========  ======================================  ====================================
-into      +0.514 ns, ``u_xbar.return_tag_6[1]``   +0.314 ns, ``u_issue.disp_slot[59]``
-          to ``u_cluster0/operand_q[26]``         to ``u_cluster0/dst_q[6]``
-out of    +2.363 ns, ``u_cluster2/tt_q[4]``       +0.283 ns, ``u_cluster3/gw_data[6]``
-          to ``scan_out[8]``                      to ``u_xbar.write_data[198]``
-inside    +0.278 ns, ``u_cluster3``               +0.132 ns, ``u_cluster0`` (a scan
-                                                  data pin in the net-word file)
-========  ======================================  ====================================
+========  =============================================  ========================================
+Path      Setup, func, ss_100C_1v60                      Hold, func, ff_n40C_1v95
+========  =============================================  ========================================
+into      +0.485 ns, ``u_xbar.u_read_bank0.data[23]``    +0.250 ns, ``u_issue.disp_slot[221]``
+          to ``u_cluster0/operand_q[279]``               to ``u_cluster2/dst_q[3]``
+out of    +1.100 ns, ``u_cluster2/tt_q[4]``              +0.316 ns, ``u_cluster3/gw_data[4]``
+          to ``scan_out[8]``                             to ``u_xbar.write_data[196]``
+inside    +0.340 ns, ``u_cluster1``                      +0.127 ns, ``u_cluster1`` (a scan
+                                                         data pin in the net-word file)
+========  =============================================  ========================================
 
 The top's shares of the cluster ports, at the tightest port of each group:
 
 ==========  ==========  ======================  =================  =======================
 Cluster     Clock (ns)  Inputs (6.0 ns)         gr_data (4.5 ns)   Outputs (7.0 ns)
 ==========  ==========  ======================  =================  =======================
-u_cluster0  4.129       4.028, ``rst_n``        7.674, ``[17]``    3.171, ``gw_addr[4]``
-u_cluster1  4.204       5.442, ``op_slot[92]``  6.804, ``[7]``     3.362, ``gr_req_valid``
-u_cluster2  4.126       4.029, ``rst_n``        6.933, ``[17]``    3.731, ``gr_req_valid``
-u_cluster3  4.114       5.662, ``op_valid``     6.234, ``[20]``    3.076, ``gr_req_valid``
+u_cluster0  4.514       3.556, ``rst_n``        6.315, ``[1]``     3.642, ``gw_data[11]``
+u_cluster1  4.765       5.457, ``op_slot[91]``  6.255, ``[1]``     4.196, ``gr_req_valid``
+u_cluster2  4.513       3.503, ``rst_n``        5.838, ``[62]``    3.510, ``gw_addr[0]``
+u_cluster3  4.641       5.841, ``op_slot[88]``  5.742, ``[1]``     3.703, ``gr_req_addr[9]``
 ==========  ==========  ======================  =================  =======================
 
-The returning read data misses its budget at 250 of the 256 gr_data
-ports, by up to 3.17 ns, while the flat slack at these ports stays at
-+0.514 ns or more, because the cluster uses much less than the 5.1 ns that
-its constraints leave it. The cluster's sign-off against 4.5 ns therefore does not cover
-these paths, and only the flat check does. The tightest port,
-``u_cluster0/gr_data[17]``, is reached from a select register of the read
-return:
-
-=====================================================  ==========
-Part of the top's share                                Time (ns)
-=====================================================  ==========
-launch clock, later than the cluster's mean            0.27
-clock to output                                        0.67
-buffers on the select's fanout                         2.87
-multiplexer                                            1.40
-four inverters along the wire to the cluster           2.46
-total                                                  7.67
-=====================================================  ==========
-
-Behind the port the path takes 0.61 ns to its register. The inputs of the
-southern clusters come within 0.34 and 0.56 ns of their budget.
+The returning read data misses its budget at every cluster, by up to
+1.815 ns, while the flat slack at these ports stays at +1.115 ns or more,
+because the cluster uses less than the 5.1 ns that its constraints leave
+it. The cluster's sign-off against 4.5 ns therefore does not cover these
+paths; the top's sign-off, which times them with the cluster's timing
+views, and this flat check do. Each leg runs from a read data register
+beside its SRAM through the return multiplexer and 2.8 to 2.9 mm of
+repeated wire (``doc/bus_plan.rst``, read_data0 to read_data3). Every input
+and output leg is within its budget.
 
 Clock arrivals, in ns:
 
 ==========================  ===================  ===================
 Sinks                       ss_100C_1v60, late   ff_n40C_1v95, early
 ==========================  ===================  ===================
-top flops, 4126             4.288 to 4.621       1.387 to 1.520
-SRAMs, 16                   4.422 to 4.754       1.456 to 1.552
-each cluster, 3266          4.194 to 4.564       1.374 to 1.487
-skew in a cluster           0.275                0.096
-skew of the top level       0.465                0.165
-skew of the cluster level   0.370                0.113
-clk, all 17,206 sinks       4.194 to 4.754       1.374 to 1.552
-skew of clk                 0.559                0.178
-pclk, 80                    1.163 to 1.172       0.398 to 0.401
+top flops, 4126             4.605 to 5.045       1.485 to 1.670
+SRAMs, 16                   4.672 to 5.080       1.530 to 1.680
+each cluster, 3266          4.624 to 5.152       1.515 to 1.706
+skew in a cluster           0.263                0.086
+skew of the top level       0.475                0.196
+skew of the cluster level   0.528                0.191
+clk, all 17,206 sinks       4.605 to 5.152       1.485 to 1.706
+skew of clk                 0.547                0.222
+pclk, 80                    1.147 to 1.155       0.394 to 0.397
 ==========================  ===================  ===================
 
-Insertion is at most 4.754 ns (an SRAM clock pin of bank 1) and the skew
-over both levels 0.559 ns, both within budget. The SRAMs arrive latest.
+Insertion is at most 5.152 ns (the flops of ``u_cluster1``) and the skew
+over both levels 0.547 ns, both within budget. The cluster clock pins are
+reached 0.26 ns apart; the flow pads those whose flops come early against
+the top's registers and SRAMs (``balance_block_clocks``).
 
-Fault runs, each failing as expected:
+Fault runs on the layout of commit e503c15, each failing as expected:
 
 ================  ============================================  ==================================================
 Fault             Input                                         Line
