@@ -74,4 +74,12 @@ L-2  high      The cluster placed at 71.5% did not route on met1 to met4.     58
                                                                               after the scan swap times a measured allowance of 1.135.
 L-3  medium    Each row clock gate drives 64 flops across the whole cluster,  Row gates copied per group of nearby flops under a clkinv_16   run R08; clock tree check across both levels
                so the cluster's insertion was 2.92 ns.                        trunk: 1.97 ns.
+L-4  medium    58 nets broke the antenna rules in the top's sign-off, most    A buffer beside each SRAM write data pin, and a cell LEF       runs R12 and R16 (sign-off antenna at the top)
+               at SRAM write data pins, while the layout tool's own check     without the diode's gate area and a cluster abstract with
+               found none.                                                    gate areas on every layer for the layout stages
+                                                                              (``tools/README.rst``).
+L-5  medium    163 of 256 read data registers stood up to 1528 um from their  The SRAM neighbour step follows each dout1 net through         run R15 (bus plan check, register_distance)
+               dout1 pins behind buffers that timed placement had added.      buffers and inverters and moves the register beside the pin.
+L-6  medium    The tree builder reached the cluster clock pins up to 0.43 ns  A pad in front of each cluster clock pin whose flops come      run R15 (clock tree check across both levels)
+               apart, and the skew over both levels reached 0.93 ns.          early against the top's registers and SRAMs: 0.547 ns.
 ===  ========  =============================================================  =============================================================  ============================================
