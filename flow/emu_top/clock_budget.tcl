@@ -26,19 +26,28 @@ proc table_at {table slew} {
   return [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
 }
 
-proc check_clock_budget {stage} {
-  global sram_cell cluster_cell
-  set view_file [string map [list CORNER $::setup_corner] [lsearch -inline $::macro_libs *$cluster_cell*]]
+# The clock tree paths of the cluster's view at the setup corner, and the
+# clock pins of the top's own registers.
+proc cluster_view_paths {} {
+  set view_file [string map [list CORNER $::setup_corner] [lsearch -inline $::macro_libs *$::cluster_cell*]]
   set file [open $view_file]
   set view [read $file]
   close $file
-  set least_path [liberty_table $view clk min_clock_tree_path]
-  set greatest_path [liberty_table $view clk max_clock_tree_path]
+  return [list [liberty_table $view clk min_clock_tree_path] [liberty_table $view clk max_clock_tree_path]]
+}
+
+proc top_register_clock_pins {} {
+  set registers [get_cells -quiet [all_registers -clock clk -edge_triggered -cells] \
+    -filter "ref_name != $::sram_cell && ref_name != $::cluster_cell"]
+  return [get_pins -of_objects $registers -filter "is_clock"]
+}
+
+proc check_clock_budget {stage} {
+  global sram_cell cluster_cell
+  lassign [cluster_view_paths] least_path greatest_path
   set late_derate [expr {1.0 + $::ocv_derate}]
 
-  set registers [get_cells -quiet [all_registers -clock clk -edge_triggered -cells] \
-    -filter "ref_name != $sram_cell && ref_name != $cluster_cell"]
-  set register_pins [get_pins -of_objects $registers -filter "is_clock"]
+  set register_pins [top_register_clock_pins]
   set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_cell"] -filter "is_clock"]
   set cluster_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $cluster_cell"] -filter "name == clk"]
 
@@ -99,17 +108,10 @@ set cluster_clock_pad_rounds 6
 
 proc cluster_clock_windows {} {
   global sram_cell cluster_cell
-  set view_file [string map [list CORNER $::setup_corner] [lsearch -inline $::macro_libs *$cluster_cell*]]
-  set file [open $view_file]
-  set view [read $file]
-  close $file
-  set least_path [liberty_table $view clk min_clock_tree_path]
-  set greatest_path [liberty_table $view clk max_clock_tree_path]
+  lassign [cluster_view_paths] least_path greatest_path
   set late_derate [expr {1.0 + $::ocv_derate}]
 
-  set registers [get_cells -quiet [all_registers -clock clk -edge_triggered -cells] \
-    -filter "ref_name != $sram_cell && ref_name != $cluster_cell"]
-  set pins [get_pins -of_objects $registers -filter "is_clock"]
+  set pins [top_register_clock_pins]
   lappend pins {*}[get_pins -of_objects [get_cells -hierarchical -filter "ref_name == $sram_cell"] -filter "is_clock"]
   set arrivals [lmap pin $pins {get_property $pin arrival_max_rise}]
   set middle [expr {([tcl::mathfunc::min {*}$arrivals] + [tcl::mathfunc::max {*}$arrivals]) / 2.0}]
