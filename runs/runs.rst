@@ -28,5 +28,6 @@ R15  emu_top      0d4b43d  own checks   +0.340  0.000   +0.094  none      0    n
 R16  emu_top      0d4b43d  sign-off     +0.396  0.000   +0.040  none      0    255,780   n/a    ``r16-top-signoff.rst``
 R17  emu_cluster  59f5807  global rte.  +0.050  n/a     +0.051  99% die   n/a  262,450   64.1%  ``r17-cluster-budget.rst``
 R18  both         0d4b43d  release      +0.396  0.000   +0.040  none      0    n/a       n/a    ``r18-release.rst``
+R19  both         2efe4f4  clean build  +0.396  0.000   +0.040  none      0    n/a       n/a    ``r19-make-signoff.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
