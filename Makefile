@@ -42,6 +42,7 @@ top_PARAMS ?=
 top_BLACKBOXES := emu_cluster
 top_MACRO_LEFS := $(MACROS)/$(SRAM).lef $(CLUSTER_VIEWS)/emu_cluster_flow.lef
 top_MACRO_LIBS := $(MACROS)/$(SRAM).lib $(CLUSTER_VIEWS)/emu_cluster_CORNER.lib
+top_LAYOUT_MACRO_LIBS := $(MACROS)/$(SRAM).lib $(CLUSTER_VIEWS)/emu_cluster_budget_CORNER.lib
 top_NEEDS := $(MACROS)/stamp $(CLUSTER_VIEWS)/stamp
 top_CI_STAGE ?= final
 top_CLOCKS := clk pclk
@@ -131,17 +132,21 @@ define run_stage
 endef
 
 layout_env = EMU_LEVEL=$($(1)_NAME) EMU_STAGE=$(2) EMU_BUILD=$(BUILD)/$($(1)_NAME) EMU_SDC=$($(1)_SDC) \
-  EMU_MACRO_LEFS="$($(1)_MACRO_LEFS)" EMU_MACRO_LIBS="$($(1)_MACRO_LIBS)"
+  EMU_MACRO_LEFS="$($(1)_MACRO_LEFS)" EMU_MACRO_LIBS="$(call layout_libs,$(1))"
 
 synth_env = SYNTH_TOP=$($(1)_NAME) SYNTH_OUT=$(BUILD)/$($(1)_NAME)/synth SYNTH_SDC=$($(1)_SDC) \
   SYNTH_RTL="$($(1)_RTL)" SYNTH_PARAMS="$($(1)_PARAMS)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
-  SYNTH_MACRO_LIBS="$(subst CORNER,$(SETUP_CORNER),$($(1)_MACRO_LIBS))"
+  SYNTH_MACRO_LIBS="$(subst CORNER,$(SETUP_CORNER),$(call layout_libs,$(1)))"
+
+# Synthesis and the layout stages may read other macro views than sign-off
+# does (LEVEL_LAYOUT_MACRO_LIBS).
+layout_libs = $(or $($(1)_LAYOUT_MACRO_LIBS),$($(1)_MACRO_LIBS))
 
 # LEVEL RULES
 define level_rules
 $(1)-synth: $(BUILD)/$($(1)_NAME)/synth/stamp
 $(BUILD)/$($(1)_NAME)/synth/stamp: $($(1)_NEEDS) FORCE
-	$$(call run_stage,$($(1)_NAME) synth,$$(EMU_MODE) $$($(1)_PARAMS),$$(call synth_env,$(1)) $$(synthesize),$$(synth_SCRIPTS) $$($(1)_RTL) $$($(1)_SDC) $$(subst CORNER,$(SETUP_CORNER),$$($(1)_MACRO_LIBS)))
+	$$(call run_stage,$($(1)_NAME) synth,$$(EMU_MODE) $$($(1)_PARAMS),$$(call synth_env,$(1)) $$(synthesize),$$(synth_SCRIPTS) $$($(1)_RTL) $$($(1)_SDC) $$(subst CORNER,$(SETUP_CORNER),$$(call layout_libs,$(1))))
 
 $(1)-floorplan: $(BUILD)/$($(1)_NAME)/floorplan/stamp
 $(BUILD)/$($(1)_NAME)/floorplan/stamp: $(BUILD)/$($(1)_NAME)/synth/stamp $($(1)_NEEDS) FORCE

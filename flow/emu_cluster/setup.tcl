@@ -19,3 +19,10 @@ set scan_chains {
   {clk scan_in[2] scan_out[2]}
   {clk scan_in[3] scan_out[3]}
 }
+
+# BUDGET VIEW
+# Inputs that the top's layout sees at the top's share of the cycle
+# (Urbana-EMU specification, Cluster port budgets), and the setup
+# uncertainty that the top's constraints take off that share.
+set budget_view_inputs {gr_data* 4.5}
+set budget_view_uncertainty 0.3

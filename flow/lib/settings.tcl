@@ -37,6 +37,10 @@ set max_fanout 20
 set typical_only_macros {}       ;# lib cells with a typical view alone
 set typical_only_derate 0.10
 
+# VIEWS
+set budget_view_inputs {}        ;# {PATTERN BUDGET ...}: see views.tcl
+set budget_view_uncertainty 0.0
+
 # PLACEMENT
 set place_density 0.70
 set place_seed 1

@@ -52,3 +52,54 @@ if {$source_stage in {route final}} {
 }
 read_constraints
 write_timing_model -corner $view -library_name ${level}_$view $stage_dir/${level}_$view.lib
+
+# BUDGET VIEW
+# The level above lays out with a copy of the view in which the setup of
+# each budgeted input is its budget: data must reach the pin by the mean
+# clock arrival at this level's registers plus the share that the level
+# above has. Its repair then works on those legs against their share, not
+# only until the whole path passes. Sign-off and the flat check read the
+# view itself.
+if {[llength $budget_view_inputs] == 0} {
+  exit 0
+}
+set period [get_property [get_clocks clk] period]
+set latency [mean_clock_arrival clk]
+set file [open $stage_dir/${level}_$view.lib]
+set lines [split [read $file] \n]
+close $file
+set pin ""
+set setup ""
+set tables 0
+set budgeted {}
+set out {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set setup ""
+  } elseif {[regexp {^\s*timing\(\)} $line]} {
+    set setup ""
+  } elseif {[regexp {^\s*timing_type\s*:\s*setup_rising\s*;} $line]} {
+    set setup ""
+    foreach {pattern budget} $budget_view_inputs {
+      if {[string match $pattern $pin]} {
+        set setup [expr {$period - $budget_view_uncertainty - $budget - $latency}]
+        dict set budgeted $pin $setup
+        break
+      }
+    }
+  } elseif {$setup ne "" && [regexp {^\s*(values\()?"[-0-9.,e]+"} $line]} {
+    regexp {^(\s*(?:values\()?")([^"]*)(".*)$} $line -> head numbers tail
+    set numbers [join [lmap number [split $numbers ,] {format %.5f $setup}] ,]
+    set line $head$numbers$tail
+    incr tables
+  }
+  lappend out $line
+}
+if {[dict size $budgeted] == 0} {
+  stage_error "no input of $stage_dir/${level}_$view.lib matches $budget_view_inputs"
+}
+set file [open $stage_dir/${level}_budget_$view.lib w]
+puts -nonewline $file [join $out \n]
+close $file
+puts [format "Budget view: mean clock arrival %.3f ns, setup of %d inputs set to %.3f ns (%d table rows)" \
+  $latency [dict size $budgeted] [lindex [dict values $budgeted] 0] $tables]
