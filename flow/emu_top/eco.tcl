@@ -1,3 +1,55 @@
-# ECO
-# No change is made on the routed top yet. The final stage sources this file
-# before fill, so that a later change edits the routed database.
+# SETUP REPAIR ON THE EXTRACTED WIRES
+# The global routes read the read data legs about 0.4 ns faster than the
+# extracted wires do, so legs that repair left at its margin on the global
+# routes fall short once routed. Setup is repaired once more on the
+# extracted wires, and every net whose cells were added, resized or moved
+# is routed again.
+extract_parasitics -for_timing -ext_model_file [corner_rules $setup_corner]
+read_constraints
+
+proc cell_states {} {
+  set states {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set states [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  return $states
+}
+
+# Takes the wires off every signal net of a cell that is new or differs
+# from BEFORE, and returns the count of those nets.
+proc unroute_changed {before} {
+  set nets {}
+  foreach {name state} [cell_states] {
+    if {[dict exists $before $name] && [dict get $before $name] eq $state} {
+      continue
+    }
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [dict size $nets]
+}
+
+set routed_cells [cell_states]
+global_route -start_incremental
+repair_timing -setup -setup_margin $eco_setup_margin
+detailed_placement
+check_placement
+puts "ECO: [unroute_changed $routed_cells] nets of repaired cells to route again"
+global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
+
+# The antenna repair may add diodes on any net, whose wires then go too.
+set repaired_cells [cell_states]
+repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+check_placement
+puts "ECO: [unroute_changed $repaired_cells] nets with new diodes to route again"
+detailed_route -output_drc $stage_dir/drc_eco.rpt -droute_end_iter $route_end_iteration -verbose 0
+check_routed $stage_dir/drc_eco.rpt

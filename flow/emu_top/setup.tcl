@@ -43,6 +43,10 @@ if {[info exists ::env(EMU_STAGE)] && $::env(EMU_STAGE) ni {floorplan place}} {
   set setup_margin 0.25
 }
 
+# The routed top is repaired once more on its extracted wires (eco.tcl),
+# to this margin.
+set eco_setup_margin 0.1
+
 # CLOCK TREE
 # The budget of both levels: the latest arrival at a flop or SRAM clock pin,
 # and the spread of those arrivals, at ss_100C_1v60 with the late derate.
