@@ -132,21 +132,24 @@ define run_stage
 endef
 
 layout_env = EMU_LEVEL=$($(1)_NAME) EMU_STAGE=$(2) EMU_BUILD=$(BUILD)/$($(1)_NAME) EMU_SDC=$($(1)_SDC) \
-  EMU_MACRO_LEFS="$($(1)_MACRO_LEFS)" EMU_MACRO_LIBS="$(call layout_libs,$(1))"
+  EMU_MACRO_LEFS="$($(1)_MACRO_LEFS)" EMU_MACRO_LIBS="$(call layout_libs,$(1),$(2))"
 
 synth_env = SYNTH_TOP=$($(1)_NAME) SYNTH_OUT=$(BUILD)/$($(1)_NAME)/synth SYNTH_SDC=$($(1)_SDC) \
   SYNTH_RTL="$($(1)_RTL)" SYNTH_PARAMS="$($(1)_PARAMS)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
-  SYNTH_MACRO_LIBS="$(subst CORNER,$(SETUP_CORNER),$(call layout_libs,$(1)))"
+  SYNTH_MACRO_LIBS="$(subst CORNER,$(SETUP_CORNER),$(call layout_libs,$(1),synth))"
 
-# Synthesis and the layout stages may read other macro views than sign-off
-# does (LEVEL_LAYOUT_MACRO_LIBS).
-layout_libs = $(or $($(1)_LAYOUT_MACRO_LIBS),$($(1)_MACRO_LIBS))
+# $(call layout_libs,LEVEL,STAGE): synthesis and the layout stages read the
+# macro views of LEVEL_LAYOUT_MACRO_LIBS where a level has them, except the
+# clock tree stage. The tree builder spends skew on timing, and against the
+# budget views it gave the issue unit's port registers a branch 0.54 ns late
+# (run R21), so the tree is built against the views that sign-off reads.
+layout_libs = $(if $(filter cts,$(2)),$($(1)_MACRO_LIBS),$(or $($(1)_LAYOUT_MACRO_LIBS),$($(1)_MACRO_LIBS)))
 
 # LEVEL RULES
 define level_rules
 $(1)-synth: $(BUILD)/$($(1)_NAME)/synth/stamp
 $(BUILD)/$($(1)_NAME)/synth/stamp: $($(1)_NEEDS) FORCE
-	$$(call run_stage,$($(1)_NAME) synth,$$(EMU_MODE) $$($(1)_PARAMS),$$(call synth_env,$(1)) $$(synthesize),$$(synth_SCRIPTS) $$($(1)_RTL) $$($(1)_SDC) $$(subst CORNER,$(SETUP_CORNER),$$(call layout_libs,$(1))))
+	$$(call run_stage,$($(1)_NAME) synth,$$(EMU_MODE) $$($(1)_PARAMS),$$(call synth_env,$(1)) $$(synthesize),$$(synth_SCRIPTS) $$($(1)_RTL) $$($(1)_SDC) $$(subst CORNER,$(SETUP_CORNER),$$(call layout_libs,$(1),synth)))
 
 $(1)-floorplan: $(BUILD)/$($(1)_NAME)/floorplan/stamp
 $(BUILD)/$($(1)_NAME)/floorplan/stamp: $(BUILD)/$($(1)_NAME)/synth/stamp $($(1)_NEEDS) FORCE
