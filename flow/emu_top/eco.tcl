@@ -43,13 +43,17 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement
-puts "ECO: [unroute_changed $routed_cells] nets of repaired cells to route again"
+set changed [unroute_changed $routed_cells]
+puts "ECO: $changed nets of repaired cells to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
 
 # The antenna repair may add diodes on any net, whose wires then go too.
-set repaired_cells [cell_states]
-repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-check_placement
-puts "ECO: [unroute_changed $repaired_cells] nets with new diodes to route again"
-detailed_route -output_drc $stage_dir/drc_eco.rpt -droute_end_iter $route_end_iteration -verbose 0
-check_routed $stage_dir/drc_eco.rpt
+# With no net changed, the routed database stays as it is.
+if {$changed > 0} {
+  set repaired_cells [cell_states]
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+  check_placement
+  puts "ECO: [unroute_changed $repaired_cells] nets with new diodes to route again"
+  detailed_route -output_drc $stage_dir/drc_eco.rpt -droute_end_iter $route_end_iteration -verbose 0
+  check_routed $stage_dir/drc_eco.rpt
+}
