@@ -421,3 +421,52 @@ feeds the operand bypass. Inputs get 6.0 ns (gr_data 4.5 ns) and outputs
 the top about 6.5 ns for a register-to-port or port-to-register leg of up to
 2.4 mm of wire, and 4.5 ns from a read data register to a cluster's gr_data
 pin.
+
+Each budget is a share of the cycle on either side of one boundary:
+
+- Time counts from the cluster's mean clock arrival, the midpoint of the
+  early and late arrival at each of its registers' clock pins, averaged
+  over its registers, at the corner being timed.
+- At an input the boundary is the input of the cell behind the port. The
+  flow buffers every cluster input at its pin, so the wire between adds
+  less than 0.01 ns. The top's share holds its last repeater, the wire to
+  the pin and the edge that the repeater gives. The cluster's share starts
+  at that cell, driven as a buf_2 drives the pin.
+- At an output the boundary is the output of the cell that drives the
+  port. The cluster's share ends there and the top's runs to the next
+  clock edge at its register.
+- A budget holds at every port of its group. The top must meet it at each
+  port whatever the cluster needs at that port, and the reverse.
+
+The levels time the boundary as follows:
+
+=====================  ==================================================================
+Where                  How
+=====================  ==================================================================
+cluster constraints    ``set_input_delay`` and ``set_output_delay`` against a reference
+                       register, the one whose midpoint lies nearest the mean. Setup checks
+                       take its late arrival, 0.10 ns after the mean at ss_100C_1v60, so
+                       the cluster allows itself 0.10 ns less than its share. Inputs are
+                       driven by buf_2 and outputs load 10 fF.
+cluster sign-off       the same budgets against the mean, with buf_2 and 10 fF
+top's layout           a budget copy of the cluster's timing view, in which each gr_data
+                       input's setup makes data due at the cluster's clock pin arrival plus
+                       the view's mean register latency plus 4.5 ns
+flat check             ``BUDGET`` lines, from the mean arrival at the cluster's registers
+                       in the flat session to the latest arrival at the cells behind the
+                       pin, or from the cell that drives an output to the next edge
+=====================  ==================================================================
+
+Across the boundary three small items fall on the cluster's side. The top's
+last repeaters give edges of 0.22 to 0.27 ns where a buf_2 gives 0.05 ns,
+which costs the cell behind the pin 0.10 to 0.13 ns. In flat timing the
+capture clock's early derate covers the top's tree as well, 0.12 to 0.13 ns
+more than the cluster alone sees. Flat timing gives back 0.09 to 0.17 ns of
+common clock path, which the cluster alone cannot count. On the layouts of
+run R20 these items and the reference register's 0.10 ns left every flat
+path within 2 ps of the sum of the two shares. The cluster's tightest
+gr_data port (gr_data[52]) needs 4.35 ns of its 5.1 ns, so its 0.75 ns of
+margin covers the edge-rate item. The top's layout aims at its share from
+the cluster clock pin's early arrival plus the view's latency, which lies
+0.19 to 0.24 ns before the mean that the flat check counts from (run R21),
+and keeps that as its own margin.
