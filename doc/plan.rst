@@ -412,6 +412,27 @@ Depth 37 comes nearest 22,700 (86 cells over), so LOCAL_DEPTH is 37. The top
 level's own logic came to about 12,300 cells in the same synthesis, against
 the estimate of 17,000. The record of these runs is in ``runs/``.
 
+The estimate of 17,000 was one figure for the whole top, with no share per
+unit, so every unit of the top came in under it together. The corrected plan
+is the count of the synthesis that the layouts of run R21 start from, 12,341
+cells. Only registers and clock gates keep their unit's name after
+synthesis, so each other cell is counted to the unit whose registers, SRAM
+pins or ports it feeds:
+
+========================  ======  =========  =====
+Unit                      Cells   Registers  Share
+========================  ======  =========  =====
+stimulus/response unit    5,554   1,927      45.0%
+issue unit                3,744   1,374      30.3%
+crossbar                  2,315   717        18.8%
+APB register slave        681     184        5.5%
+reset synchronizers       4       4          0.0%
+feeding several units     43      0          0.3%
+========================  ======  =========  =====
+
+The SRU keeps its words in flops behind clock gates, which need no hold
+multiplexer in front of each flop. Nothing was added to reach the estimate.
+
 Cluster port budgets
 ~~~~~~~~~~~~~~~~~~~~
 
