@@ -1,5 +1,7 @@
-# EMU_MODE selects func, shift or flow. In flow mode the scan controls stay
-# free, so the layout times and repairs the shift paths as well.
+# EMU_MODE selects func, shift, flow or view. In flow mode the scan controls
+# stay free, so the layout times and repairs the shift paths as well. The view
+# mode is func without driving cells, for the level's timing views, since a
+# driving cell on the clock port would count into every arc.
 if {[info exists ::env(EMU_MODE)]} {
     set emu_mode $::env(EMU_MODE)
 } elseif {[info exists ::EMU_MODE]} {
@@ -7,8 +9,8 @@ if {[info exists ::env(EMU_MODE)]} {
 } else {
     set emu_mode func
 }
-if {$emu_mode ni {func shift flow}} {
-    error "EMU_MODE must be func, shift or flow, not $emu_mode"
+if {$emu_mode ni {func shift flow view}} {
+    error "EMU_MODE must be func, shift, flow or view, not $emu_mode"
 }
 
 # CLOCKS
@@ -36,7 +38,7 @@ set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_2kbyte_1r
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_2kbyte_1rw1r_32x512_8]
 
 # TEST MODE
-if {$emu_mode eq "func"} {
+if {$emu_mode in {func view}} {
     # Functional mode: no shift and no reset bypass.
     set_case_analysis 0 [get_ports scan_en]
     set_case_analysis 0 [get_ports scan_mode]
@@ -47,7 +49,9 @@ if {$emu_mode eq "func"} {
 }
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+if {$emu_mode ne "view"} {
+    set_driving_cell -lib_cell sky130_fd_sc_hd__buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [all_outputs]
 
 # PORT BUDGETS
@@ -107,9 +111,19 @@ if {$emu_mode eq "flow"} {
 # ASYNCHRONOUS RESETS
 # Both reset pins are asserted asynchronously and released through a
 # two-stage synchronizer, so their paths get a bound instead of a budget.
-set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+if {$emu_mode eq "view"} {
+    # View mode only: an arc of a timing view counts from the level's clock
+    # pin, which a bound that ignores clock latency cannot express. Each
+    # release is timed from its own clock's edge instead, so the view gives
+    # the synchronizer's recovery check as seen at the pins.
+    set_input_delay -clock clk 0.0 [get_ports rst_n]
+    set_input_delay -clock pclk 0.0 [get_ports presetn]
+} else {
+    set_max_delay -ignore_clock_latency $clk_period -from [get_ports rst_n]
+    set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
+}
+# The synchronizers take a release at any time, so no removal is timed.
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay -ignore_clock_latency $pclk_period -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
 
 # CLOCK DOMAIN CROSSINGS
