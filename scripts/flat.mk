@@ -23,7 +23,33 @@ flat_env = NUM_THREADS=$(FLAT_THREADS) FLAT_TOP=$(BUILD)/emu_top/$(FLAT_STAGE)/e
 flat_session = FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_REPORTS=$(patsubst %/,%,$(dir $(4))) $(flat_env) \
   FLAT_SDC=$(top_SDC) FLAT_PARASITICS=$(FLAT)/parasitics env $(5) \
   $(call layout,$(1),$(4).log) > $(4).out 2>&1
-flat_lines = grep -E '^((FLAT|PATH|BOUNDARY|BUDGET|CLOCK|PASS|FAIL) |parasitics:|sinks:)' $(1).out || tail -n 20 $(1).out
+flat_lines = grep -E '^((FLAT|PATH|BOUNDARY|BUDGET|ARCS|VIEW|CLOCK|PASS|FAIL) |parasitics:|sinks:)' $(1).out || tail -n 20 $(1).out
+
+# TIMING VIEWS
+# The functional sessions also write the flat timing at the cluster ports
+# and at the top's ports. A session of the top linked with the cluster's
+# views, and one of a wrapper around the top's own views, then time the
+# same arcs and fail on a view that promises more than FLAT_VIEW_TOLERANCE
+# beyond flat timing (doc/timing.rst, Timing views). FLAT_VIEW_LEVELS names
+# the levels whose views are compared.
+FLAT_VIEW_TOLERANCE ?= 0.010
+FLAT_VIEW_LEVELS ?= cluster top
+TOP_VIEWS ?= $(BUILD)/handoff/emu_top/emu_top_CORNER.lib
+cluster_view_settings = FLAT_BLOCKS= FLAT_MACRO_LIBS="$(top_MACRO_LIBS)" FLAT_VIEW_OF=emu_cluster FLAT_VIEW_PORTS=block
+
+top_view_settings = FLAT_BLOCKS= FLAT_MACRO_LIBS="$(MACROS)/$(SRAM).lib $(TOP_VIEWS)" FLAT_VIEW_OF=emu_top FLAT_VIEW_PORTS=top
+
+# Each level's views are compared in the mode of the top's constraints in
+# which they were written: the cluster's inside the top's func mode, the
+# top's own in its view mode, which times the reset releases from their
+# clocks as the views do.
+cluster_VIEW_MODE := func
+top_VIEW_MODE := view
+
+# $(call view_session,LEVEL,CORNER,OUTPUT,ARCS,SETTINGS) compares the views
+# of LEVEL with the flat table ARCS of the same corner.
+view_session = $(call flat_session,scripts/view_timing.tcl,$($(1)_VIEW_MODE),$(2),$(3),$($(1)_view_settings) \
+  FLAT_ARCS=$(4) FLAT_VIEW_TOLERANCE=$(FLAT_VIEW_TOLERANCE) $(5))
 
 .PHONY: flat-parasitics flat-timing clock-tree-check flat-timing-faults clock-tree-check-faults
 flat-parasitics:
@@ -37,15 +63,25 @@ flat-parasitics:
 	echo "flat-parasitics: $(FLAT_STAGE) top and $(cluster_VIEW_STAGE) cluster extracted at $(FLAT_CORNERS)"
 
 # The slow corner is timed for setup and the fast one for hold, in both
-# modes. Every session runs, and the target fails if any of them does.
+# modes, and then the views at both corners. Every session runs, and the
+# target fails if any of them does.
 flat-timing: flat-parasitics
 	@mkdir -p $(FLAT)/timing
+	@rm -f $(FLAT)/timing/*.arcs.tsv $(FLAT)/timing/*.views.tsv
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	  for corner in $(FLAT_CORNERS); do \
 	    $(call flat_session,scripts/flat_timing.tcl,$$mode,$$corner,$(FLAT)/timing/$${mode}_$$corner) || failed=$$((failed + 1)); \
 	    $(call flat_lines,$(FLAT)/timing/$${mode}_$$corner); \
 	  done; \
+	done; \
+	for corner in $(FLAT_CORNERS); do \
+	  $(if $(filter top,$(FLAT_VIEW_LEVELS)),\
+	    $(call flat_session,scripts/flat_timing.tcl,view,$$corner,$(FLAT)/timing/view_$$corner) || failed=$$((failed + 1)); \
+	    $(call flat_lines,$(FLAT)/timing/view_$$corner);) \
+	  $(foreach level,$(FLAT_VIEW_LEVELS),\
+	    $(call view_session,$(level),$$corner,$(FLAT)/timing/$(level)_views_$$corner,$(FLAT)/timing/$($(level)_VIEW_MODE)_$$corner.arcs.tsv) || failed=$$((failed + 1)); \
+	    $(call flat_lines,$(FLAT)/timing/$(level)_views_$$corner);) \
 	done; \
 	echo "flat-timing: $(FLAT_STAGE) stage, $$failed sessions failed"; [ $$failed -eq 0 ]
 
@@ -87,8 +123,27 @@ flat_fault = folder=$(FLAT)/faults/$(1); rm -rf $$folder; mkdir -p $$folder/para
     tail -n 20 $$folder/run.out; echo "$(1): failed for another reason"; missed=$$((missed + 1)); \
   fi;
 
+# The slow corner's session of the top reads the cluster's fast view, whose
+# earlier arcs must show as optimism. A flat session in the fault's folder
+# writes the table that it is compared with.
+VIEW_FAULTS := fast-view
+fast-view_SETTINGS = FLAT_MACRO_LIBS="$(MACROS)/$(SRAM).lib $(CLUSTER_VIEWS)/emu_cluster_ff_n40C_1v95.lib"
+fast-view_SHOWS := ^FAIL ss_100C_1v60 setup: the view of emu_cluster is optimistic by
+
+view_fault = folder=$(FLAT)/faults/$(1); rm -rf $$folder; mkdir -p $$folder; \
+  if ! $(call flat_session,scripts/flat_timing.tcl,func,ss_100C_1v60,$$folder/flat); then \
+    tail -n 20 $$folder/flat.out; echo "$(1): the flat session failed"; missed=$$((missed + 1)); \
+  elif $(call view_session,cluster,ss_100C_1v60,$$folder/run,$$folder/func_ss_100C_1v60.arcs.tsv,$($(1)_SETTINGS)); then \
+    echo "$(1): the check passed"; missed=$$((missed + 1)); \
+  elif grep -E '$($(1)_SHOWS)' $$folder/run.out | sed 's|^|$(1): |' | grep .; then \
+    echo "$(1): failed as expected"; \
+  else \
+    tail -n 20 $$folder/run.out; echo "$(1): failed for another reason"; missed=$$((missed + 1)); \
+  fi;
+
 flat-timing-faults: flat-parasitics
 	@missed=0; $(foreach fault,$(FLAT_FAULTS),$(call flat_fault,$(fault))) \
+	  $(foreach fault,$(VIEW_FAULTS),$(call view_fault,$(fault))) \
 	  echo "flat timing faults: $$missed missed"; [ $$missed -eq 0 ]
 
 # A limit of 1.0 ns on insertion must fail the clock check at the slow
