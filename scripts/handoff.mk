@@ -121,7 +121,7 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 # typical corner's SPEF cut short after 1000 nets, one ground pin left open,
 # a constraint on a port that does not exist, and the budgets' reference
 # pin left out, which moves the worst slack.
-HANDOFF_FAULTS := cut-gds lef-pin cut-spef open-supply missing-port no-reference
+HANDOFF_FAULTS := cut-gds lef-pin short-spef open-supply missing-port no-reference
 cluster_handoff := $(call handoff_views,cluster)
 
 cut-gds_INJECT = head -c 1000000 $(cluster_handoff).gds > $$folder/emu_cluster.gds
@@ -132,10 +132,10 @@ lef-pin_INJECT = awk '/^  PIN gr_data\[5\]$$/ {skip = 1} !skip {print} /^  END g
   $(cluster_handoff).lef > $$folder/emu_cluster.lef && ! grep -q 'gr_data\[5\]' $$folder/emu_cluster.lef
 lef-pin_CHECK := macro
 lef-pin_SHOWS := ^FAIL pins: 1 Liberty pins without a LEF pin at [A-Za-z0-9_]+, such as gr_data\[5\]
-cut-spef_INJECT = awk '/^\*D_NET/ && ++nets > 1000 {exit} {print}' $(cluster_handoff)_tt_025C_1v80.spef \
+short-spef_INJECT = awk '/^\*D_NET/ && ++nets > 1000 {exit} {print}' $(cluster_handoff)_tt_025C_1v80.spef \
   > $$folder/emu_cluster_tt_025C_1v80.spef
-cut-spef_CHECK := timing
-cut-spef_SHOWS := ^FAIL tt_025C_1v80: [0-9]+ nets without parasitics
+short-spef_CHECK := timing
+short-spef_SHOWS := ^FAIL tt_025C_1v80: [0-9]+ nets without parasitics
 open-supply_INJECT = sed '0,/\.VGND(VGND),/s///' $(cluster_handoff)_supplies.v > $$folder/emu_cluster_supplies.v && \
   ! cmp -s $(cluster_handoff)_supplies.v $$folder/emu_cluster_supplies.v
 open-supply_CHECK := timing
