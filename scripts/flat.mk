@@ -76,6 +76,7 @@ flat-timing: flat-parasitics
 	  done; \
 	done; \
 	for corner in $(FLAT_CORNERS); do \
+	  true; \
 	  $(if $(filter top,$(FLAT_VIEW_LEVELS)),\
 	    $(call flat_session,scripts/flat_timing.tcl,view,$$corner,$(FLAT)/timing/view_$$corner) || failed=$$((failed + 1)); \
 	    $(call flat_lines,$(FLAT)/timing/view_$$corner);) \
