@@ -138,12 +138,14 @@ synth_env = SYNTH_TOP=$($(1)_NAME) SYNTH_OUT=$(BUILD)/$($(1)_NAME)/synth SYNTH_S
   SYNTH_RTL="$($(1)_RTL)" SYNTH_PARAMS="$($(1)_PARAMS)" SYNTH_BLACKBOXES="$($(1)_BLACKBOXES)" \
   SYNTH_MACRO_LIBS="$(subst CORNER,$(SETUP_CORNER),$(call layout_libs,$(1),synth))"
 
-# $(call layout_libs,LEVEL,STAGE): synthesis and the layout stages read the
-# macro views of LEVEL_LAYOUT_MACRO_LIBS where a level has them, except the
-# clock tree stage. The tree builder spends skew on timing, and against the
-# budget views it gave the issue unit's port registers a branch 0.54 ns late
-# (run R21), so the tree is built against the views that sign-off reads.
-layout_libs = $(if $(filter cts,$(2)),$($(1)_MACRO_LIBS),$(or $($(1)_LAYOUT_MACRO_LIBS),$($(1)_MACRO_LIBS)))
+# $(call layout_libs,LEVEL,STAGE): routing and the final stage read the
+# macro views of LEVEL_LAYOUT_MACRO_LIBS where a level has them, so that
+# their repairs hold the top to its budgets. Synthesis, placement and the
+# clock tree read the views that sign-off reads. Against the budget views
+# the tree builder gave the issue unit's port registers a branch 0.54 ns
+# late, and the placement took 1155 tracks at the hub's densest cut, 65
+# over the bus plan's share (run R21).
+layout_libs = $(if $(filter route final,$(2)),$(or $($(1)_LAYOUT_MACRO_LIBS),$($(1)_MACRO_LIBS)),$($(1)_MACRO_LIBS))
 
 # LEVEL RULES
 define level_rules

@@ -47,13 +47,12 @@ set changed [unroute_changed $routed_cells]
 puts "ECO: $changed nets of repaired cells to route again"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
 
-# The antenna repair may add diodes on any net, whose wires then go too.
-# With no net changed, the routed database stays as it is.
+# With no net changed, the routed database stays as it is. The antenna
+# repair of the route stage is not run again: on the global routes of a
+# routed top it finds hundreds of nets that the detailed routes do not
+# break, and its diodes would reroute them all. The detailed router
+# repairs the antennas of the nets that it routes.
 if {$changed > 0} {
-  set repaired_cells [cell_states]
-  repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
-  check_placement
-  puts "ECO: [unroute_changed $repaired_cells] nets with new diodes to route again"
   detailed_route -output_drc $stage_dir/drc_eco.rpt -droute_end_iter $route_end_iteration -verbose 0
   check_routed $stage_dir/drc_eco.rpt
 }
