@@ -83,8 +83,14 @@ L-5  medium    163 of 256 read data registers stood up to 1528 um from their  Th
 L-6  medium    The tree builder reached the cluster clock pins up to 0.43 ns  A pad in front of each cluster clock pin whose flops come      run R15 (clock tree check across both levels)
                apart, and the skew over both levels reached 0.93 ns.          early against the top's registers and SRAMs: 0.547 ns.
 L-7  medium    The top's gr_data legs took 5.74 to 6.32 ns of their 4.5 ns    One boundary for both levels, derived in the specification     runs R20 and R21; flat check (BUDGET lines)
-               share, while the cluster used 2.06 ns of its 5.1 ns at those   (Cluster port budgets). The top lays out with a budget copy
-               ports. The split held for neither layout, and nothing held     of the cluster's views and repairs once more on its extracted
-               the top to its share, because its timing saw only what each    wires: legs 3.73 to 3.87 ns.
+               share, while the cluster used 2.06 ns of its 5.1 ns at those   (Cluster port budgets). The top routes with a budget copy of
+               ports. The split held for neither layout, and nothing held     the cluster's views and repairs once more on its extracted
+               the top to its share, because its timing saw only what each    wires: legs 4.00 to 4.27 ns.
                cluster pin needed.
+L-8  medium    The top is signed off through the cluster's timing views,      The flat check compares the views of both levels with flat     run R23; flat check (VIEW lines) and its
+               which nothing compared with flat timing. The top's first       timing of the same arcs at ss and ff, within 0.010 ns. The     fast-view fault
+               views, written from its functional constraints, promised       top's views are written, and compared, in a view mode that
+               4.534 ns more than flat timing at rst_n and 1.371 ns at        times both releases from their clocks.
+               presetn, because an arc counts from the clock pin and the
+               reset bounds ignore clock latency.
 ===  ========  =============================================================  =============================================================  ============================================

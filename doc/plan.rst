@@ -470,9 +470,10 @@ cluster constraints    ``set_input_delay`` and ``set_output_delay`` against a re
                        the cluster allows itself 0.10 ns less than its share. Inputs are
                        driven by buf_2 and outputs load 10 fF.
 cluster sign-off       the same budgets against the mean, with buf_2 and 10 fF
-top's layout           a budget copy of the cluster's timing view, in which each gr_data
-                       input's setup makes data due at the cluster's clock pin arrival plus
-                       the view's mean register latency plus 4.5 ns
+top's layout           a budget copy of the cluster's timing view, read by routing and the
+                       final stage, in which each gr_data input's setup makes data due at
+                       the cluster's clock pin arrival plus the view's mean register
+                       latency plus 4.5 ns
 flat check             ``BUDGET`` lines, from the mean arrival at the cluster's registers
                        in the flat session to the latest arrival at the cells behind the
                        pin, or from the cell that drives an output to the next edge
@@ -489,5 +490,5 @@ path within 2 ps of the sum of the two shares. The cluster's tightest
 gr_data port (gr_data[52]) needs 4.35 ns of its 5.1 ns, so its 0.75 ns of
 margin covers the edge-rate item. The top's layout aims at its share from
 the cluster clock pin's early arrival plus the view's latency, which lies
-0.19 to 0.24 ns before the mean that the flat check counts from (run R21),
-and keeps that as its own margin.
+0.06 to 0.15 ns before the mean that the flat check counts from on its two
+worst legs (run R21), and keeps that as its own margin.
