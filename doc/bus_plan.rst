@@ -11,7 +11,7 @@ The clusters carry no feedthrough, and no bit has to find a met5 track over
 a cluster.
 
 The figures below were measured with ``make bus-plan-measure`` in the
-routed top, final stage, of the flow at commit 0d4b43d (run R15). They
+routed top, final stage, of the flow at commit 1a65e26 (run R21). They
 must be measured again after every new placement of the top.
 ``make bus-plan-check`` holds the routed top to this note. It reads every
 figure that it checks from the tables below whose first column is headed
@@ -139,7 +139,7 @@ none, and every bus has 0 stations between its ends.
 Measured figures
 ----------------
 
-The tables give the routed top of the final stage, commit 0d4b43d (run R15).
+The tables give the routed top of the final stage, commit 1a65e26 (run R21).
 
 - Length is the Manhattan distance between the centres of the start and end
   pins of the longest bit.
@@ -155,65 +155,65 @@ The tables give the routed top of the final stage, commit 0d4b43d (run R15).
 ==============  ===========  =========  ========  =========  ==========
 Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
 ==============  ===========  =========  ========  =========  ==========
-dispatch0       451          met1-met4  0         34         5.14
-dispatch1       2802         met1-met5  0         403        5.44
-dispatch2       502          met1-met4  0         41         5.55
-dispatch3       2834         met1-met5  0         403        5.40
-read_request0   1274         met1-met4  0         35         6.07
-read_request1   1436         met1-met5  0         32         5.18
-read_request2   1397         met1-met5  0         43         5.83
-read_request3   1589         met1-met5  0         36         5.68
-write_request0  1438         met1-met5  0         192        5.84
-write_request1  1014         met1-met5  0         129        4.87
-write_request2  1536         met1-met5  0         153        5.94
-write_request3  1201         met1-met5  0         53         5.54
-read_data0      2827         met1-met5  0         579        3.31
-read_data1      2887         met1-met5  0         590        3.97
-read_data2      2816         met1-met5  0         561        3.31
-read_data3      2880         met1-met5  0         562        3.88
+dispatch0       451          met1-met4  0         34         5.13
+dispatch1       2802         met1-met5  0         399        5.40
+dispatch2       502          met1-met4  0         41         5.54
+dispatch3       2834         met1-met5  0         397        5.40
+read_request0   1274         met1-met5  0         32         6.12
+read_request1   1436         met1-met5  0         31         5.22
+read_request2   1397         met1-met4  0         42         5.82
+read_request3   1589         met1-met5  0         36         5.77
+write_request0  1438         met1-met5  0         184        5.85
+write_request1  1014         met1-met5  0         120        5.08
+write_request2  1536         met1-met5  0         143        5.96
+write_request3  1201         met1-met5  0         54         5.41
+read_data0      2827         met1-met5  0         654        3.14
+read_data1      2887         met1-met5  0         663        3.80
+read_data2      2816         met1-met5  0         644        3.41
+read_data3      2880         met1-met5  0         652        3.98
 ==============  ===========  =========  ========  =========  ==========
 
 ==============  ===========  =========  ========  =========  ==========
 Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
 ==============  ===========  =========  ========  =========  ==========
-bank0_lo_read   1846         met1-met5  0         89         4.70
-bank0_hi_read   2323         met1-met5  0         89         4.70
-bank1_lo_read   1271         met1-met5  0         82         5.23
-bank1_hi_read   1747         met1-met5  0         82         4.96
-bank2_lo_read   2234         met1-met5  0         88         4.78
-bank2_hi_read   2710         met1-met5  0         88         4.78
-bank3_lo_read   1447         met1-met5  0         84         5.07
-bank3_hi_read   1923         met1-met5  0         84         4.55
-bank0_lo_write  2273         met1-met5  0         310        4.23
-bank0_hi_write  2753         met1-met5  0         360        4.07
-bank1_lo_write  1683         met1-met5  0         345        4.13
-bank1_hi_write  2974         met1-met5  0         365        4.13
-bank2_lo_write  1935         met1-met5  0         354        4.61
-bank2_hi_write  2167         met1-met5  0         355        4.19
-bank3_lo_write  1804         met1-met5  0         363        4.32
-bank3_hi_write  2333         met1-met5  0         360        4.35
-bank0_lo_dout   14           met1-met4  0         35         2.37
-bank0_hi_dout   15           met1-met4  0         61         2.39
+bank0_lo_read   1847         met1-met5  0         92         4.57
+bank0_hi_read   2323         met1-met5  0         92         4.57
+bank1_lo_read   1270         met1-met5  0         86         5.15
+bank1_hi_read   1747         met1-met5  0         86         4.88
+bank2_lo_read   2234         met1-met5  0         91         4.85
+bank2_hi_read   2710         met1-met5  0         91         4.87
+bank3_lo_read   1447         met1-met5  0         87         4.92
+bank3_hi_read   1923         met1-met5  0         87         4.41
+bank0_lo_write  2273         met1-met5  0         313        4.27
+bank0_hi_write  2753         met1-met5  0         368        4.16
+bank1_lo_write  1683         met1-met5  0         342        4.37
+bank1_hi_write  2974         met1-met5  0         368        4.41
+bank2_lo_write  1935         met1-met5  0         358        4.64
+bank2_hi_write  2167         met1-met5  0         360        4.19
+bank3_lo_write  1804         met1-met5  0         372        4.36
+bank3_hi_write  2333         met1-met5  0         360        4.36
+bank0_lo_dout   14           met1-met4  0         35         2.47
+bank0_hi_dout   15           met1-met4  0         61         2.49
 bank1_lo_dout   13           met1-met4  0         32         2.39
 bank1_hi_dout   14           met1-met4  0         64         2.73
-bank2_lo_dout   25           met1-met4  0         42         2.65
-bank2_hi_dout   24           met1-met4  0         62         2.73
-bank3_lo_dout   25           met1-met4  0         46         2.20
-bank3_hi_dout   28           met1-met4  0         62         2.64
+bank2_lo_dout   25           met1-met4  0         42         2.72
+bank2_hi_dout   24           met1-met4  0         62         2.74
+bank3_lo_dout   25           met1-met4  0         46         2.28
+bank3_hi_dout   28           met1-met4  0         62         2.68
 ==============  ===========  =========  ========  =========  ==========
 
 =============  ===========  =========  ========  =========  ==========
 Bus            Length (um)  Layers     Stations  Repeaters  Slack (ns)
 =============  ===========  =========  ========  =========  ==========
-sru_read_data  238          met1-met4  0         21         7.34
-stim_avail     1436         met1-met5  0         66         3.94
-resp_space     1764         met1-met5  0         60         4.36
-assignments    1149         met1-met4  0         12         2.61
-sru_status     993          met1-met5  0         55         5.46
-sequencer      1588         met1-met5  0         1007       1.26
-dma_in         2588         met1-met5  0         286        1.37
-dma_out        1381         met1-met5  0         217        3.31
-apb_in         729          met1-met4  0         61         7.00
+sru_read_data  238          met1-met4  0         23         7.32
+stim_avail     1436         met1-met5  0         65         4.09
+resp_space     1764         met1-met5  0         60         4.37
+assignments    1149         met1-met4  0         12         2.17
+sru_status     993          met1-met5  0         54         5.44
+sequencer      1585         met1-met5  0         1002       1.33
+dma_in         2588         met1-met5  0         293        1.25
+dma_out        1381         met1-met5  0         231        3.29
+apb_in         729          met1-met4  0         61         6.99
 apb_out        741          met1-met5  0         78         10.20
 =============  ===========  =========  ========  =========  ==========
 
@@ -225,8 +225,8 @@ every repair changes them.
 The longest legs are the write bus to the outer macro of bank 1 (3.0 mm),
 the read data to the four clusters from the registers beside the banks
 (2.8 to 2.9 mm) and the dispatch buses to the southern clusters (2.8 mm).
-Each meets timing with 3.31 ns or more to spare. The least slack is on the
-port buses from the sequencer and the DMA neighbor (1.26 and 1.37 ns),
+Each meets timing with 3.14 ns or more to spare. The least slack is on the
+port buses from the sequencer and the DMA neighbor (1.33 and 1.25 ns),
 which have only the part of the cycle that their input delays leave. The
 SRU's resp_space register stands at the north end of the hub beside the
 issue unit that reads it, so its update from dma_resp_ready at the south
@@ -265,39 +265,54 @@ hub through share  1090    0.75 x 2.137 x 680.56
 
 We cut the routed hub every micron over the height of the bank rows and
 count the met2 and met4 wires that cross each cut. The buses of this plan
-take most tracks at y 1178.1 um, 71.6 um below the top of the south
+take most tracks at y 1182.1 um, 67.6 um below the top of the south
 bank row:
 
 ====================================  ========  ======
 Buses at the cut                      Estimate  Routed
 ====================================  ========  ======
-dispatch to the clusters              204       164
-read and write requests               176       70
-read data to the clusters             128       272
-bank read and write ports             168       422
+dispatch to the clusters              204       165
+read and write requests               176       72
+read data to the clusters             128       258
+bank read and write ports             168       414
 bank read data (dout1)                128       0
-SRU port of the crossbar (read data)  136       6
+SRU port of the crossbar (read data)  136       7
 SRU lines to the issue unit           18        3
-SRU status to the CSR                 129       77
-sequencer and DMA ports                         74
-total                                 1087      1088
+SRU status to the CSR                 129       83
+sequencer and DMA ports                         65
+total                                 1087      1067
 ====================================  ========  ======
 
-The buses take 1088 tracks, 2 fewer than their share, so ``hub_tracks``
-passes. Besides these, 4 of their wires cross the cut on met3 and 1 on
-met5. All nets take 1480 tracks at y 1178.1 um, more than the 1454 (2.137
-x 680.56) that the global router's adjustments leave. Detailed routing
-found the rest in the share that the adjustments hold back, and the route
-has no violation. With the read data registers beside their SRAMs the
-dout1 wires no longer cross the cut, and the read data to the clusters
-crosses it instead, from the registers of the north banks.
+The buses take 1067 tracks, 23 fewer than their share, so ``hub_tracks``
+passes. Besides these, 17 of their wires cross the cut on met1 and 4 on
+met3. All nets take most tracks at y 1178.1 um, where they take 1462, more
+than the 1454 (2.137 x 680.56) that the global router's adjustments leave.
+Detailed routing found the rest in the share that the adjustments hold
+back, and the route has no violation. With the read data registers beside
+their SRAMs the dout1 wires no longer cross the cut, and the read data to
+the clusters crosses it instead.
+
+Against run R15, where the buses took 1088 tracks at y 1178.1 um, the
+total is 21 lower and no group differs by more than 14 tracks. The read
+data to the clusters fell from 272 to 258 tracks, the port buses from 74
+to 65 and the bank ports from 422 to 414, while the SRU status rose from
+77 to 83. Of the 414 tracks of the bank ports, 331 are the write buses of
+the north banks, and bank0_hi_write alone takes 188.
+
+An earlier layout of run R21, whose synthesis and placement read the
+cluster's budget views, took 1155 tracks at y 1175.1 um, 65 over the
+share. Against R15 its bank ports had grown by 120 tracks and its dispatch
+buses by 16. Synthesis and placement now read the cluster's own views, and
+only routing and the final stage read the budget views.
 
 The cut lies in the south bank row beside the crossbar, as the floorplan
 expected, but the mix of wires differs from its estimate. Each bank takes
-its word from all four write stations, and the stations of the southern
-clusters stand below the cut (mean y 647 to 1057 um), so the write data
-for the north banks crosses it. The requests hardly cross it, because the
-stations of each cluster stand on its side of the cut.
+its word from all four write stations, and the write stations of the
+southern clusters stand below the cut (mean y 977 um for cluster 1 and
+618 um for cluster 3), so the write data for the north banks crosses it.
+A request crosses the cut only where its station register stands on the
+far side from its cluster. This is so for 29 and 28 of the 76 write
+station registers of clusters 0 and 2, which take 57 of the 72 tracks.
 
 SRAM read pins off the dout1 edge
 ---------------------------------
@@ -330,7 +345,7 @@ Rule                     Limit
 dout1 register distance  150 um
 =======================  ======
 
-In the routed top (run R15) this holds for every macro:
+In the routed top (run R21) this holds for every macro:
 
 =================  =============  =============
 Macro              Beyond 150 um  Farthest (um)
@@ -390,7 +405,7 @@ BUS_PLAN_STAGE=place``), but before routing the layer and hub checks fail
 for want of wires. ``make bus-plan-measure`` prints the figures of every
 bus for these tables, with the slack in the functional mode.
 
-On the routed top of run R15 all 310 checks pass.
+On the routed top of run R21 all 310 checks pass.
 
 ``make bus-plan-faults`` writes two faulty copies of the database as DEF
 under ``build/bus/faults/`` and expects the check to fail on each:
@@ -402,8 +417,8 @@ moved-register  the read data register of bank 1, bit 11, moves 300 um east into
 added-station   a register between the dispatch register and op_slot[50] of cluster 3
 ==============  =========================================================================
 
-On the routed top of run R15 both faults fail as expected, and no other
-check fails on them that passes on the routed top::
+On the routed top of run R21 both faults fail as expected, and no other
+check fails on them::
 
   moved-register: FAIL bank1_lo_dout/length: 312 um (u_bank1.u_sram_lo.u_macro/dout1[11] to
     u_xbar.u_read_bank1.data[11]$_DFFE_PP_/D), expected 13 um +/- 10%

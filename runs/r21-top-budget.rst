@@ -71,7 +71,7 @@ other inputs, tightest (of 6.0 ns)     5.841                  5.585
 outputs, tightest (of 7.0 ns)          4.196                  3.970
 flat setup / hold, func                +0.340 / +0.094        +0.297 / +0.103
 clock insertion / skew, both levels    5.152 / 0.547          5.120 / 0.512
-hub cut, tracks (share 1090)           1088                   1066
+hub cut, tracks (share 1090)           1088                   1067
 sign-off setup / hold (slack only)     +0.396 / +0.040        +0.374 / +0.058
 =====================================  =====================  ======================
 
