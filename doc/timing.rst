@@ -7,6 +7,8 @@ path inside a cluster is never timed together with the top's wires and
 clock tree, and the clock figures of the top stop at the cluster pins. Two
 checks of our own cover this. Both link the two levels flat with the
 parasitics of both, and read the top's constraints with propagated clocks.
+The flat timing check also holds the timing views of both levels against
+the flat timing of the same arcs.
 
 Flat setup
 ----------
@@ -80,15 +82,99 @@ exceeds ``CLOCK_SKEW_LIMIT``, which default to the clock budgets of the
 specification (Urbana-EMU specification, Budgets). The arrival at every
 sink goes to ``clock_CORNER.tsv``.
 
+Timing views
+------------
+
+The top is signed off through the cluster's Liberty views
+(``emu_cluster_CORNER.lib``, written one session a corner from
+``constraints/emu_cluster.sdc`` in view mode), and the level above will
+read the top's own views. The functional flat sessions therefore write the
+flat timing at every port of the four cluster instances and of the top to
+``func_CORNER.arcs.tsv``, and two flat sessions in the top's view mode
+(below) write ``view_CORNER.arcs.tsv``. ``scripts/view_timing.tcl`` then times the same
+arcs with the views, in a session of the same corner with the same
+constraints and propagated clocks:
+
+- the cluster's views, linked into the top's netlist with the same SPEF of
+  the top, at the pins of ``u_cluster0`` to ``u_cluster3``;
+- the top's views (``TOP_VIEWS``, by default
+  ``build/handoff/emu_top/emu_top_CORNER.lib``), as the one instance of a
+  generated wrapper with the top's ports and nets of no capacitance, at the
+  top's ports.
+
+Setup is compared at ss_100C_1v60 and hold at ff_n40C_1v95. A port of the
+cluster is no timing node in the flat design, so the flat side is read
+from the pins on either side of it:
+
+- at an input, the required time at the port. The view session gives it at
+  the pin. Flat, it is the least slack of the cell pins behind the port
+  added to the arrival at the port, and that arrival is the flat arrival
+  at the driver in the top plus the wire to the pin, as the view session
+  times it;
+- at an output, the arrival. The view session gives it at the pin, and flat
+  it is the arrival at each load in the top less the same wire.
+
+Each edge is compared on its own and the port keeps its worst edge. The
+optimism of a port is the margin that the view promises beyond flat
+timing, and a positive figure is optimistic. For setup it is the view's
+required time less the flat one at an input, and the flat arrival less the
+view's at an output. Hold takes the reverse. A session fails when any port is
+optimistic by more than ``FLAT_VIEW_TOLERANCE`` or when flat timing has an
+arc that the view lacks. Pessimism does not fail. ``VIEW`` lines give the
+worst port of each group for every instance, and
+``LEVEL_CORNER.views.tsv`` lists every port with both slacks and, at a
+cluster input, the driver shift explained below.
+
+At the top's ports the wrapper has no register that the port delays could
+refer to, so the slacks there differ by the mean clock arrival, while the
+required times and arrivals that are compared do not.
+
+The cluster's views are compared inside the top's functional mode. The
+top's own views are written, and compared in both sessions, in the top's
+view mode: the functional constraints without driving cells, in which
+``rst_n`` and ``presetn`` are timed from the edges of ``clk`` and ``pclk``
+instead of by the bounds that ignore clock latency. An arc of a view counts
+from the level's clock pin, and such a bound cannot take the latency up to
+the synchronizer back out of it. Read with the functional constraints, the
+first views of the top promised 4.534 ns more at ``rst_n`` and 1.371 ns
+more at ``presetn`` than flat timing (the clock latency at each
+synchronizer, and the case-held bypass multiplexer behind it). Removal is
+not timed from either reset in any mode, so neither has a hold arc.
+
+The tolerance was chosen after measuring. A view differs from flat timing
+for three legitimate reasons:
+
+- The pin's load. The view gives each pin one capacitance where the top's
+  driver sees the wire inside the cluster. The driver in the top arrives
+  up to 7.4 ps earlier flat than with the view at ss_100C_1v60 (3.4 ps at
+  ff_n40C_1v95). This shift is left out of the optimism. The load of the
+  cluster's clock pin on the top's tree does count;
+- Common-path credit. The view ends the common clock path at its clock pin,
+  which can only make it pessimistic. Every path across a cluster port
+  launches or captures in the top, so the credit is the same in both
+  sessions here;
+- Slew tables. The arcs are tables over seven clock and data slews, and
+  the view was characterised on an extraction of its own while the flat
+  sessions read the written SPEF.
+
+Over the 1052 cluster ports the views lie within -3.9 to +4.4 ps of flat
+timing at ss_100C_1v60 and -1.6 to 0.0 ps at ff_n40C_1v95, and over the
+top's ports within -7.3 to +0.1 ps and -2.5 to +0.1 ps (run R23).
+``FLAT_VIEW_TOLERANCE`` is 0.010 ns, more than twice the largest optimism
+measured and a fifth of the least margin of the signed-off layouts (top
+hold at ff_n40C_1v95), so an optimistic view can hide at most that much of
+it.
+
 Running
 -------
 
 ================================  ===============================================
 Target                            Result
 ================================  ===============================================
-``make flat-timing``              four flat sessions, both modes and corners
+``make flat-timing``              four flat sessions, both modes and corners,
+                                  then the views of both levels at both corners
 ``make clock-tree-check``         clock insertion and skew at both corners
-``make flat-timing-faults``       the flat check on three spoiled inputs, each of
+``make flat-timing-faults``       the flat check on four spoiled inputs, each of
                                   which must fail with its own line
 ``make clock-tree-check-faults``  the clock check with an insertion limit of
                                   1.0 ns, which must fail
@@ -99,7 +185,9 @@ Target                            Result
 not routed yet can be tried at ``route`` or ``cts``. The check builds
 nothing and fails when the stage is missing. ``FLAT_THREADS`` (default 4)
 sets the threads of every session. Results and logs go to
-``build/flat/STAGE/``.
+``build/flat/STAGE/``. ``FLAT_VIEW_LEVELS`` (default ``cluster top``) names
+the levels whose views are compared, and ``TOP_VIEWS`` the top's views,
+with ``CORNER`` in place of the corner.
 
 Left out
 --------
@@ -111,35 +199,43 @@ Left out
   the constraints.
 - The clock check counts rising edges at the sinks and takes no account of
   common path pessimism, which flat timing does remove.
-- The cluster's Liberty view is not compared with the flat paths.
+- The views are compared in functional mode only, without the typical
+  views. The clock pins' own arcs (minimum period, pulse width and clock
+  tree latency) are not compared, and ``scan_en`` and ``scan_mode``, held
+  by case analysis, carry no arcs.
 
 Results
 -------
 
-Run R15 used the final stage of both levels of the flow at commit 0d4b43d.
-The top had 41,855 timed endpoints. Every session passed.
+Run R23 used the final stage of both levels of the flow at commit 1a65e26:
+the cluster of R14 and the top of R21. The top had 41,825 timed endpoints.
+Every session passed.
 
 =====  ============  =====  =========  ========  =======
 Mode   Corner        Check  WNS (ns)   TNS (ns)  Failing
 =====  ============  =====  =========  ========  =======
-func   ss_100C_1v60  setup  +0.340     0         0
-func   ff_n40C_1v95  hold   +0.094     0         0
-shift  ss_100C_1v60  setup  +2.066     0         0
-shift  ff_n40C_1v95  hold   +0.094     0         0
+func   ss_100C_1v60  setup  +0.297     0         0
+func   ff_n40C_1v95  hold   +0.103     0         0
+shift  ss_100C_1v60  setup  +2.139     0         0
+shift  ff_n40C_1v95  hold   +0.103     0         0
+view   ss_100C_1v60  setup  +0.340     0         0
+view   ff_n40C_1v95  hold   +0.090     0         0
 =====  ============  =====  =========  ========  =======
 
-The worst functional setup path lies inside a cluster (``entry_q[18]`` to
-``operand_q[240]`` of ``u_cluster1``). The worst hold paths run from
-``seq_op_bundle`` to the issue unit's skid buffer, and the worst shift
-setup paths from ``u_csr.req_index`` to ``u_csr.ack_rdata``. At the
-cluster boundary:
+The worst functional setup path runs from ``dma_resp_ready`` to the enable
+of a clock gate of the SRU's response ring, and the worst inside a cluster
+(+0.340 ns) from ``entry_q[18]`` to ``operand_q[240]`` of ``u_cluster1``.
+The worst hold paths run from ``seq_op_bundle`` to the issue unit's skid
+buffer, and the worst shift setup paths from ``u_csr.req_index`` to
+``u_csr.ack_rdata``. The view mode, which has no driving cells, reads the
+ports' hold at +0.090 ns. At the cluster boundary:
 
 ========  =============================================  ========================================
 Path      Setup, func, ss_100C_1v60                      Hold, func, ff_n40C_1v95
 ========  =============================================  ========================================
-into      +0.485 ns, ``u_xbar.u_read_bank0.data[23]``    +0.250 ns, ``u_issue.disp_slot[221]``
-          to ``u_cluster0/operand_q[279]``               to ``u_cluster2/dst_q[3]``
-out of    +1.100 ns, ``u_cluster2/tt_q[4]``              +0.316 ns, ``u_cluster3/gw_data[4]``
+into      +1.082 ns, ``u_xbar.u_read_bank2.data[52]``    +0.251 ns, ``u_issue.disp_slot[221]``
+          to ``u_cluster1/operand_q[116]``               to ``u_cluster2/dst_q[3]``
+out of    +1.564 ns, ``u_cluster2/tt_q[4]``              +0.323 ns, ``u_cluster3/gw_data[4]``
           to ``scan_out[8]``                             to ``u_xbar.write_data[196]``
 inside    +0.340 ns, ``u_cluster1``                      +0.127 ns, ``u_cluster1`` (a scan
                                                          data pin in the net-word file)
@@ -147,56 +243,77 @@ inside    +0.340 ns, ``u_cluster1``                      +0.127 ns, ``u_cluster1
 
 The top's shares of the cluster ports, at the tightest port of each group:
 
-==========  ==========  ======================  =================  =======================
+==========  ==========  ======================  =================  ========================
 Cluster     Clock (ns)  Inputs (6.0 ns)         gr_data (4.5 ns)   Outputs (7.0 ns)
-==========  ==========  ======================  =================  =======================
-u_cluster0  4.514       3.556, ``rst_n``        6.315, ``[1]``     3.642, ``gw_data[11]``
-u_cluster1  4.765       5.457, ``op_slot[91]``  6.255, ``[1]``     4.196, ``gr_req_valid``
-u_cluster2  4.513       3.503, ``rst_n``        5.838, ``[62]``    3.510, ``gw_addr[0]``
-u_cluster3  4.641       5.841, ``op_slot[88]``  5.742, ``[1]``     3.703, ``gr_req_addr[9]``
-==========  ==========  ======================  =================  =======================
+==========  ==========  ======================  =================  ========================
+u_cluster0  4.514       3.623, ``rst_n``        4.274, ``[60]``    3.424, ``gw_data[22]``
+u_cluster1  4.734       5.582, ``op_slot[91]``  4.029, ``[45]``    3.970, ``gr_req_valid``
+u_cluster2  4.513       3.638, ``rst_n``        4.143, ``[38]``    3.502, ``gw_data[11]``
+u_cluster3  4.635       5.585, ``op_slot[88]``  3.997, ``[23]``    3.677, ``gr_req_addr[9]``
+==========  ==========  ======================  =================  ========================
 
-The returning read data misses its budget at every cluster, by up to
-1.815 ns, while the flat slack at these ports stays at +1.115 ns or more,
-because the cluster uses less than the 5.1 ns that its constraints leave
-it. The cluster's sign-off against 4.5 ns therefore does not cover these
-paths; the top's sign-off, which times them with the cluster's timing
-views, and this flat check do. Each leg runs from a read data register
-beside its SRAM through the return multiplexer and 2.8 to 2.9 mm of
-repeated wire (``doc/bus_plan.rst``, read_data0 to read_data3). Every input
-and output leg is within its budget.
+Every leg is within its budget. The gr_data legs, which took 5.74 to
+6.32 ns in run R15, are held to their share by the top's routing and final
+stages (runs R20 and R21, Urbana-EMU specification, Cluster port budgets).
 
 Clock arrivals, in ns:
 
 ==========================  ===================  ===================
 Sinks                       ss_100C_1v60, late   ff_n40C_1v95, early
 ==========================  ===================  ===================
-top flops, 4126             4.605 to 5.045       1.485 to 1.670
-SRAMs, 16                   4.672 to 5.080       1.530 to 1.680
-each cluster, 3266          4.624 to 5.152       1.515 to 1.706
+top flops, 4126             4.608 to 4.952       1.491 to 1.633
+SRAMs, 16                   4.677 to 4.973       1.522 to 1.640
+each cluster, 3266          4.624 to 5.120       1.514 to 1.701
 skew in a cluster           0.263                0.086
-skew of the top level       0.475                0.196
-skew of the cluster level   0.528                0.191
-clk, all 17,206 sinks       4.605 to 5.152       1.485 to 1.706
-skew of clk                 0.547                0.222
-pclk, 80                    1.147 to 1.155       0.394 to 0.397
+skew of the top level       0.365                0.149
+skew of the cluster level   0.495                0.187
+clk, all 17,206 sinks       4.608 to 5.120       1.491 to 1.701
+skew of clk                 0.512                0.210
+pclk, 80                    1.146 to 1.159       0.393 to 0.399
 ==========================  ===================  ===================
 
-Insertion is at most 5.152 ns (the flops of ``u_cluster1``) and the skew
-over both levels 0.547 ns, both within budget. The cluster clock pins are
-reached 0.26 ns apart; the flow pads those whose flops come early against
-the top's registers and SRAMs (``balance_block_clocks``).
+Insertion is at most 5.120 ns (the flops of ``u_cluster1``) and the skew
+over both levels 0.512 ns, both within budget.
 
-Fault runs on the layout of commit e503c15, each failing as expected:
+The timing views pass at both corners. The worst port of each group over
+the four clusters, and of the top, as optimism in ns:
+
+=========  ============  ==========================  ==========================
+Level      Group         Setup, ss_100C_1v60         Hold, ff_n40C_1v95
+=========  ============  ==========================  ==========================
+cluster    op            +0.001, ``op_slot``         0.000, ``op_slot[37]``
+cluster    gr_data       +0.004, ``gr_data[55]``     0.000, ``gr_data``
+cluster    gr_req        -0.001, ``gr_req_addr``     0.000, ``gr_req_addr``
+cluster    gw            0.000, ``gw_data``          0.000, ``gw_data``
+cluster    scan          +0.001, ``scan_in``         0.000, ``scan``
+cluster    rst_n         +0.001                      0.000
+top        seq           0.000, ``seq_op_bundle``    0.000, ``seq_op_bundle``
+top        dma           0.000, ``dma_stim_data``    0.000, ``dma_stim_data``
+top        apb           0.000, ``apb_paddr[0]``     0.000, ``apb_psel``
+top        scan          0.000, ``scan_in``          0.000, ``scan_in[16]``
+top        rst_n         0.000                       no arc on either side
+top        presetn       0.000                       no arc on either side
+=========  ============  ==========================  ==========================
+
+The largest optimism, +0.004 ns at the falling edge of ``gr_data[55]`` of
+``u_cluster3``, comes with a driver that arrives later under the view's pin
+load, so the top's slack there is smaller with the view than flat. The
+views hold every arc that flat timing has at the ports of either level.
+
+Fault runs on the layouts of R23, each failing as expected:
 
 ================  ============================================  ==================================================
 Fault             Input                                         Line
 ================  ============================================  ==================================================
 missing-spef      no cluster SPEF at ss_100C_1v60               ``FAIL cannot read .../emu_cluster_ss_100C_1v60.spef``
-cut-spef          cluster SPEF cut after 1000 nets              ``FAIL 108156 nets without parasitics, such as
-                                                                u_cluster0/_19600_/Y, ...``
-short-period      clk period 7.0 ns in a copy of the            ``FAIL func ss_100C_1v60 setup: WNS -2.322 ns on
-                  constraints                                   15728 endpoints``
-insertion         ``CLOCK_INSERTION_LIMIT=1.0``                 ``FAIL clk ss_100C_1v60 all: insertion 4.754 ns at
-                                                                u_bank1.u_sram_hi.u_macro/clk0, over 1.0 ns``
+cut-spef          cluster SPEF cut after 1000 nets              ``FAIL 106988 nets without parasitics, such as
+                                                                u_cluster0/_19580_/Y, ...``
+short-period      clk period 7.0 ns in a copy of the            ``FAIL func ss_100C_1v60 setup: WNS -2.303 ns on
+                  constraints                                   15117 endpoints``
+fast-view         the cluster's ff_n40C_1v95 view in the        ``FAIL ss_100C_1v60 setup: the view of emu_cluster
+                  ss_100C_1v60 view session                     is optimistic by 2.809 ns at u_cluster1/gw_data[26]
+                                                                (fall), over the tolerance of 0.010 ns``
+insertion         ``CLOCK_INSERTION_LIMIT=1.0``                 ``FAIL clk ss_100C_1v60 all: insertion 5.120 ns at
+                                                                u_cluster1/u_netfile.g_lane[17].g_bit[26].bit_q/CLK,
+                                                                over 1.0 ns``
 ================  ============================================  ==================================================
