@@ -414,20 +414,20 @@ the estimate of 17,000. The record of these runs is in ``runs/``.
 
 The estimate of 17,000 was one figure for the whole top, with no share per
 unit, so every unit of the top came in under it together. The corrected plan
-is the count of the synthesis that the layouts of run R21 start from, 12,341
-cells. Only registers and clock gates keep their unit's name after
-synthesis, so each other cell is counted to the unit whose registers, SRAM
-pins or ports it feeds:
+is the count of the synthesis that the layouts of runs R21 to R23 start
+from, 12,355 cells. Only registers and clock gates keep their unit's name
+after synthesis, so each other cell is counted to the unit whose registers,
+SRAM pins or ports it feeds:
 
 ========================  ======  =========  =====
 Unit                      Cells   Registers  Share
 ========================  ======  =========  =====
-stimulus/response unit    5,554   1,927      45.0%
-issue unit                3,744   1,374      30.3%
-crossbar                  2,315   717        18.8%
-APB register slave        681     184        5.5%
+stimulus/response unit    5,567   1,927      45.1%
+issue unit                3,746   1,374      30.3%
+crossbar                  2,316   717        18.7%
+APB register slave        683     184        5.5%
 reset synchronizers       4       4          0.0%
-feeding several units     43      0          0.3%
+feeding several units     39      0          0.3%
 ========================  ======  =========  =====
 
 The SRU keeps its words in flops behind clock gates, which need no hold
