@@ -29,5 +29,9 @@ R16  emu_top      0d4b43d  sign-off     +0.396  0.000   +0.040  none      0    2
 R17  emu_cluster  59f5807  global rte.  +0.050  n/a     +0.051  99% die   n/a  262,450   64.1%  ``r17-cluster-budget.rst``
 R18  both         0d4b43d  release      +0.396  0.000   +0.040  none      0    n/a       n/a    ``r18-release.rst``
 R19  both         2efe4f4  clean build  +0.396  0.000   +0.040  none      0    n/a       n/a    ``r19-make-signoff.rst``
+R20  both         0d4b43d  analysis     n/a     n/a     n/a     n/a       n/a  n/a       n/a    ``r20-gr-data-boundary.rst``
+R21  emu_top      1a65e26  final        +0.116  0.000   +0.067  none      0    258,316   65.0%  ``r21-top-budget.rst``
+R22  both         1a65e26  sign-off     +0.374  0.000   +0.058  none      0    258,316   n/a    ``r22-signoff.rst``
+R23  emu_top      1a65e26  own checks   +0.297  0.000   +0.103  none      0    n/a       n/a    ``r23-top-checks.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 

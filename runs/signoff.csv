@@ -19,16 +19,16 @@ emu_top,bench_cycles,2699
 emu_top,bench_gate_evals_per_cycle,512
 emu_top,bench_workload_end_ns,25915
 emu_top,bench_workload_start_ns,3538
-emu_top,cell_area_um2,255777
+emu_top,cell_area_um2,258316
 emu_top,core_area_um2,6.69779e+06
 emu_top,die_area_um2,6.74747e+06
 emu_top,excepted_endpoints,1482
 emu_top,exceptions,12
-emu_top,hold_slack_ns,0.040308
+emu_top,hold_slack_ns,0.058199
 emu_top,max_delays_ns,69.6
 emu_top,period_ns,9.6
-emu_top,power_mw,297.502
-emu_top,setup_slack_ns,0.396032
+emu_top,power_mw,297.586
+emu_top,setup_slack_ns,0.373939
 emu_top,synth_cells,12355
 emu_top,timed_endpoints,22082
-emu_top,wire_length_um,3.64279e+06
+emu_top,wire_length_um,3.64197e+06
