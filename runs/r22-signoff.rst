@@ -41,7 +41,10 @@ The cluster's static drop is 0.326 mV on VPWR and 0.812 mV on VGND
 (0.018% and 0.045%), the top's 0.381 mV and 0.409 mV (0.021% and 0.023%),
 each against an ideal supply on the level's own pins. Summed, the two
 levels drop 0.039% and 0.068%, against the specification's 3%. The top's
-figures count each cluster as one load and are estimates.
+setup, hold, power and drop are estimates: sign-off times each cluster
+through its Liberty view and counts it as one load with the power of its
+own run, and reads the SRAM's typical-only view with a 10% derate at every
+corner.
 
 Two earlier starts of the top's run were stopped and not counted. The
 first, on the layout of trial c of R21, ran with the constraints edited
