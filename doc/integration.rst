@@ -9,7 +9,7 @@ team needs to place, power, clock and time it. The ports and registers are
 specified in ``interface.rst`` and the floorplan is derived in
 ``floorplan.rst``.
 
-The figures come from the layouts of the flow at commit d840b56 and name
+The figures come from the layouts of the flow at commit 1a65e26 and name
 the run that measured them (``runs/runs.rst``). The cluster's layout is
 that of R14 unchanged. R21 laid out the top, R22 is the sign-off of both
 levels and R23 the project's own checks on the routed top, all on the
@@ -133,8 +133,10 @@ straps carry to the clusters. Both sign-off runs analyse the drop with an
 ideal supply on the whole length of every supply strap of the level's pins.
 The drop in the chip's grid up to the straps, and along a strap from the
 point where the chip feeds it, is therefore outside the block's 3%.
-Whatever budget the chip sets for a rail, 3% of 1.8 V of it stays with the
-block and the chip's grid takes the rest.
+The block therefore takes 54 mV (3% of 1.8 V) of whatever budget the chip
+sets for a rail, and the chip's grid up to the straps has the rest. The
+block uses 1.2 mV of its share on the worse rail (VGND, both levels
+summed).
 
 ==========  ====================  ====================  ========
 Level       VPWR worst drop       VGND worst drop       Run
@@ -148,7 +150,7 @@ The last row adds the worst node of each level, which bounds the drop to
 any cell of a cluster. The top's figures are estimates. Each cluster is
 loaded as a single instance with the 34.13 mW of its own run, and each
 SRAM with the 5.79 mW of its typical Liberty view plus the 6 mW per macro
-that ``signoff/emu_top.toml`` adds. The block draws 297.5 mW at
+that the limits (``signoff/emu_top.limits.toml``) add. The block draws 297.6 mW at
 tt_025C_1v80 on the workload, 230.8 mW of it in the macros (R22), and one
 cluster draws 34.13 mW (R22).
 
