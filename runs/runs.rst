@@ -33,5 +33,6 @@ R20  both         0d4b43d  analysis     n/a     n/a     n/a     n/a       n/a  n
 R21  emu_top      1a65e26  final        +0.116  0.000   +0.067  none      0    258,316   65.0%  ``r21-top-budget.rst``
 R22  both         1a65e26  sign-off     +0.374  0.000   +0.058  none      0    258,316   n/a    ``r22-signoff.rst``
 R23  emu_top      1a65e26  own checks   +0.297  0.000   +0.103  none      0    n/a       n/a    ``r23-top-checks.rst``
+R24  both         a0090e5  release      +0.374  0.000   +0.058  none      0    258,316   n/a    ``r24-release.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
