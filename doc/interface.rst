@@ -100,7 +100,7 @@ take about eight ``pclk`` cycles.
 ======  ==========  ======  ======  ============================================================
 Offset  Name        Access  Domain  Content
 ======  ==========  ======  ======  ============================================================
-0x000   ID          R       pclk    0x454D5501
+0x000   ID          R       pclk    0x454D5502 (release 1.0: 0x454D5501)
 0x004   STATUS      R/W1C   clk     [0] busy, [1] stimulus wait (sticky, write 1 clears),
                                     [2] fail, [3] response pending, other bits 0
 0x008   FAIL_LO     R       clk     fail flags, lanes 31 to 0
@@ -109,7 +109,19 @@ Offset  Name        Access  Domain  Content
 0x014   LANE_EN_HI  R       clk     lane enables, lanes 63 to 32
 0x018   BUNDLES     R/W     clk     bundles dispatched, 32-bit wrapping, a write loads it
 0x01C   HOLDS       R/W     clk     cycles in which a buffered bundle was held, a write loads it
+0x020   CONFLICTS   R/W     clk     cycles in which a buffered bundle was held while empty cycles
+                                    were owed to an earlier bundle (hold rule 5), whether or not
+                                    another rule held it, a write loads it (from release 1.1)
 ======  ==========  ======  ======  ============================================================
+
+BUNDLES, HOLDS and CONFLICTS are 32-bit wrapping counters. A core reset clears
+them. Each adds a counted cycle at the ``clk`` edge one cycle after the
+counted cycle ends, and that later cycle is the one in which an APB write
+takes the count's place.
+
+Release 1.1 changes only CONFLICTS and the ID's revision (the low byte, 0x02).
+Every other offset, field and timing is that of release 1.0, in which an
+access to 0x020 ends with PSLVERR.
 
 A write to a read-only register has no effect and ends without error. An
 access to any other offset, or with paddr[1:0] not zero, ends with PSLVERR and
@@ -198,7 +210,8 @@ Registers and resets
 =====================================================  ==============================================================
 Case                                                   Outcome
 =====================================================  ==============================================================
-APB writes BUNDLES or HOLDS in a cycle that counts     the written value is loaded, the count of that cycle is lost
+APB writes BUNDLES, HOLDS or CONFLICTS in a cycle      the written value is loaded, the count of that cycle is lost
+that counts
 APB clears STATUS[1] in a cycle in which it is set     the bit stays set
 the program writes EN while APB reads LANE_EN          the order is free, APB sees the old or the new value
 APB access to a core register during a core reset      PSLVERR, reads zero, a write has no effect

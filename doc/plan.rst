@@ -275,7 +275,11 @@ can always be met once the DMA delivers and drains.
 Operands and destinations of entries that a bundle's own read fills are not
 hazards, because the fill comes after the bundle's operations. A held cycle is
 counted by the hold counter, and a hold for rule 3 sets the sticky
-waiting-for-stimulus bit.
+waiting-for-stimulus bit. From release 1.1 a held cycle in which rule 5
+applies is also counted by the conflict counter (CONFLICTS), whether or not
+another rule holds the bundle in the same cycle. The host's compiler reads it
+to see how many cycles a program loses to the launch delays of target
+conflicts.
 
 Peak condition
 ~~~~~~~~~~~~~~
