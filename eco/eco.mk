@@ -10,7 +10,7 @@ ECO_SRC := $(ECO)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 ECO_START := $(BUILD)/emu_top/final/emu_top.odb
 eco_RTL := $(addprefix $(ECO_SRC)/,$(top_RTL))
-eco_SCRIPTS := $(LAYOUT_COMMON) flow/lib/final.tcl eco/emu_top_eco.tcl eco/eco_cones.tcl
+eco_SCRIPTS := $(LAYOUT_COMMON) flow/lib/scan.tcl eco/emu_top_eco.tcl eco/eco_cones.py
 
 .PHONY: eco eco-src eco-synth eco-final eco-picture eco-equivalence
 eco: eco-final eco-picture
