@@ -94,3 +94,28 @@ L-8  medium    The top is signed off through the cluster's timing views,      Th
                presetn, because an arc counts from the clock pin and the
                reset bounds ignore clock latency.
 ===  ========  =============================================================  =============================================================  ============================================
+
+Release 1.1 change
+------------------
+
+These are the hazards of the CONFLICTS counter, each with its test, and one
+found in the first passes of the ECO stage (E-4).
+
+===  ========  =============================================================  =============================================================  ============================================
+ID   Severity  Failing case                                                   Fix                                                            Covered by
+===  ========  =============================================================  =============================================================  ============================================
+E-1  medium    An APB write of CONFLICTS reaches the core in a cycle in       The write wins and that cycle's count is lost, as for BUNDLES  ``test=apb``: writes swept over five
+               which a held cycle is added, so the write and the count act    and HOLDS (interface note, Registers and resets).              counting edges, and HOLDS written at the
+               on the same edge.                                                                                                             same times must keep as many counts
+E-2  medium    A core reset falls between a held cycle and the edge that      The flag in the issue unit and the counter both clear with     ``test=reset_core`` (resets in the cycle
+               adds it, so a count taken before the reset could land after    the core reset.                                                before a count), ``test=reset_short`` (a
+               it.                                                                                                                           pulse across no clock edge)
+E-3  medium    The first access after a reset meets a core that is still      As in 1.0: PSLVERR and zero until the core's ready flag has    ``test=reset_core`` (CONFLICTS read and
+               starting, or synchronizers that have not settled.              crossed, and normal completion in the first pclk cycle after   written in the first pclk cycle after rst_n
+                                                                              presetn.                                                       rises), ``test=reset_apb`` (read in the
+                                                                                                                                             first cycle after presetn rises)
+E-4  medium    The ECO's 34 new clk flops, hung on the two nearest clock      Each group of new flops gets a copy of its leaf's buffer, fed  ECO stage clock budget; clock tree check
+               leaves, moved those leaves' arrival and broke hold at          from the same branch and sized until its flops see the clock   across both levels on the ECO'd top (run
+               u_issue.disp_slot (-0.110 ns). Copies of the 2x leaf buffer    when the leaf's own flops do (4.707 and 4.723 ns against       R25)
+               then reached them 0.3 ns late (skew 0.803 ns).                 4.695 and 4.659 ns).
+===  ========  =============================================================  =============================================================  ============================================
