@@ -1,7 +1,8 @@
 # HAND-OFF SET
-# The views of both levels, written from the final stage into
-# build/handoff/LEVEL/. Each step keeps its stamp and logs in a folder of its
-# own below that, and is redone when the content of its inputs changes.
+# The views of both levels, written from the final stage in the level's
+# LEVEL_HANDOFF_FROM folder into build/handoff/LEVEL/. Each step keeps its
+# stamp and logs in a folder of its own below that, and is redone when the
+# content of its inputs changes.
 HANDOFF := $(BUILD)/handoff
 HANDOFF_MODES := func shift
 HANDOFF_VIEWS := liberty abstract gds netlist sdc check
@@ -35,12 +36,19 @@ top_HANDOFF_LEFS := $(filter-out $(CLUSTER_VIEWS)/%,$(top_MACRO_LEFS)) $(HANDOFF
 top_HANDOFF_LIBS := $(filter-out $(CLUSTER_VIEWS)/%,$(top_MACRO_LIBS)) $(HANDOFF)/emu_cluster/emu_cluster_CORNER.lib
 top_HANDOFF_NEEDS := $(HANDOFF)/emu_cluster/check/stamp
 
+# Release 1.1 hands off the ECO'd top with the cluster of release 1.0.
+cluster_HANDOFF_FROM := $(BUILD)/emu_cluster
+top_HANDOFF_FROM := $(ECO)/emu_top
+
 handoff_folder = $(HANDOFF)/$($(1)_NAME)
 # The views are written with the macro views that sign-off reads, not the
-# budget views of the layout stages.
-handoff_env = EMU_HANDOFF=$(call handoff_folder,$(1)) $(call layout_env,$(1),final) EMU_MACRO_LIBS="$($(1)_MACRO_LIBS)"
+# budget views of the layout stages. EMU_BUILD is set again only for a level
+# written from another folder, so that the cluster's commands, which its
+# stamps cover, stay those of release 1.0.
+handoff_from = $(if $(filter-out $(BUILD)/$($(1)_NAME),$($(1)_HANDOFF_FROM)),$(space)EMU_BUILD=$($(1)_HANDOFF_FROM))
+handoff_env = EMU_HANDOFF=$(call handoff_folder,$(1)) $(call layout_env,$(1),final)$(call handoff_from,$(1)) EMU_MACRO_LIBS="$($(1)_MACRO_LIBS)"
 handoff_inputs = $(handoff_SCRIPTS) $(call level_files,$($(1)_NAME),final) $($(1)_MACRO_LEFS) \
-  $(call result_layout,$($(1)_NAME),final)
+  $($(1)_HANDOFF_FROM)/final/$($(1)_NAME).odb
 at_corners = $(foreach corner,$(CORNERS),$(subst CORNER,$(corner),$(1)))
 handoff_views = $(call handoff_folder,$(1))/$($(1)_NAME)
 
@@ -52,10 +60,10 @@ all: handoff
 # One session a corner, from the constraints in view mode, with the
 # cluster's view of the same corner. The abstract blocks every layer that
 # the top uses.
-$(HANDOFF)/emu_top/liberty/stamp: $(BUILD)/emu_top/final/stamp FORCE
+$(HANDOFF)/emu_top/liberty/stamp: $(top_HANDOFF_FROM)/final/stamp FORCE
 	$(call run_stage,emu_top hand-off liberty,view,$(foreach corner,$(CORNERS),EMU_HANDOFF_VIEW=$(corner) EMU_MODE=view $(call handoff_env,top) $(call layout,flow/lib/handoff.tcl,$(@D)/$(corner).log) &&) true,$(call handoff_inputs,top) $(top_SDC) $(call at_corners,$(top_MACRO_LIBS)))
 
-$(HANDOFF)/emu_top/abstract/stamp: $(BUILD)/emu_top/final/stamp FORCE
+$(HANDOFF)/emu_top/abstract/stamp: $(top_HANDOFF_FROM)/final/stamp FORCE
 	$(call run_stage,emu_top hand-off abstract,abstract,EMU_HANDOFF_VIEW=abstract $(call handoff_env,top) $(call layout,flow/lib/handoff.tcl,$(@D)/abstract.log),$(call handoff_inputs,top))
 
 # CLUSTER TIMING VIEWS AND ABSTRACT
@@ -77,10 +85,10 @@ define handoff_rules
 $(1)-handoff: $(call handoff_folder,$(1))/check/stamp
 $(addprefix $(1)-handoff-,$(HANDOFF_VIEWS)): $(1)-handoff-%: $(call handoff_folder,$(1))/%/stamp
 
-$(call handoff_folder,$(1))/gds/stamp: $(BUILD)/$($(1)_NAME)/final/stamp FORCE
-	$$(call run_stage,$($(1)_NAME) hand-off gds,final,cp $(BUILD)/$($(1)_NAME)/final/$($(1)_NAME).gds $(call handoff_folder,$(1))/,flow/stamp.sh $(BUILD)/$($(1)_NAME)/final/$($(1)_NAME).gds)
+$(call handoff_folder,$(1))/gds/stamp: $($(1)_HANDOFF_FROM)/final/stamp FORCE
+	$$(call run_stage,$($(1)_NAME) hand-off gds,final,cp $($(1)_HANDOFF_FROM)/final/$($(1)_NAME).gds $(call handoff_folder,$(1))/,flow/stamp.sh $($(1)_HANDOFF_FROM)/final/$($(1)_NAME).gds)
 
-$(call handoff_folder,$(1))/netlist/stamp: $(BUILD)/$($(1)_NAME)/final/stamp FORCE
+$(call handoff_folder,$(1))/netlist/stamp: $($(1)_HANDOFF_FROM)/final/stamp FORCE
 	$$(call run_stage,$($(1)_NAME) hand-off netlist,netlist,EMU_HANDOFF_VIEW=netlist $$(call handoff_env,$(1)) $$(call layout,flow/lib/handoff.tcl,$$(@D)/netlist.log),$$(call handoff_inputs,$(1)))
 
 $(call handoff_folder,$(1))/sdc/stamp: $(call handoff_folder,$(1))/netlist/stamp FORCE

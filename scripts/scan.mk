@@ -79,10 +79,12 @@ scan-shift-faults:
 # FOUR-STATE CHECK
 # The top runs from an unknown state through both resets, idle cycles and
 # traffic, on its RTL or on its netlist of XCHECK_STAGE with the cluster
-# netlists. Only a run that ends with XCHECK PASS passes.
+# netlists. Only a run that ends with XCHECK PASS passes. XCHECK_RTL and
+# XCHECK_BENCH can name patched copies of the sources.
 XCHECK_STAGE ?= final
 XCHECK := $(BUILD)/xcheck
-XCHECK_BENCH := tb/emu_ref_pkg.sv tb/emu_xcheck_tb.sv
+XCHECK_RTL ?= $(top_RTL)
+XCHECK_BENCH ?= tb/emu_ref_pkg.sv tb/emu_xcheck_tb.sv
 
 # $(call xcheck,FOLDER,SOURCES,DEFINES)
 xcheck = mkdir -p $(1) && $(call need_files,$(2)) && \
@@ -95,7 +97,7 @@ xcheck_netlist := $(BUILD)/emu_top/$(XCHECK_STAGE)/emu_top.v $(call block_files,
 
 .PHONY: xcheck xcheck-netlist xcheck-faults
 xcheck:
-	@start=$$(date +%s); ( $(call xcheck,$(XCHECK)/rtl,$(XCHECK_BENCH) $(top_RTL),$(RTL_DEFINES)) ); status=$$?; \
+	@start=$$(date +%s); ( $(call xcheck,$(XCHECK)/rtl,$(XCHECK_BENCH) $(XCHECK_RTL),$(RTL_DEFINES)) ); status=$$?; \
 	echo "xcheck: RTL, $$(( $$(date +%s) - start )) s, $$([ $$status -eq 0 ] && echo passed || echo FAILED)"; exit $$status
 
 xcheck-netlist:

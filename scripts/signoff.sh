@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS, runs the sign-off command on each and then
-# the project's own checks, keeping on after a failure so that every result
-# is seen. Called by make signoff.
+# the project's own checks, and does the same for the ECO'd top of release
+# 1.1, keeping on after a failure so that every result is seen. Called by
+# make signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -39,9 +40,25 @@ step signoff-top signoff run signoff/emu_top.toml -D build="$BUILD" -j "$THREADS
     --out "$BUILD/signoff/emu_top"
 
 # OWN CHECKS
+# The hand-off set holds the top's views of release 1.1, so flat timing of
+# the 1.0 top compares only the cluster's views.
 for target in bench-four-state cluster-check-floorplan top-check-floorplan \
         cluster-scan-shift top-scan-shift xcheck xcheck-netlist \
-        flat-timing clock-tree-check bus-plan-check; do
+        clock-tree-check bus-plan-check; do
+    step "$target" make BUILD="$BUILD" NUM_THREADS="$THREADS" "$target"
+done
+step flat-timing make BUILD="$BUILD" NUM_THREADS="$THREADS" FLAT_VIEW_LEVELS=cluster flat-timing
+
+# RELEASE 1.1
+step eco make BUILD="$BUILD" NUM_THREADS="$THREADS" eco
+step signoff-eco signoff run signoff/emu_top_eco.toml -D build="$BUILD" -j "$THREADS" \
+    --out "$BUILD/signoff/emu_top_eco"
+step eco-equivalence make BUILD="$BUILD" NUM_THREADS="$THREADS" eco-equivalence
+
+# OWN CHECKS OF RELEASE 1.1
+for target in eco-bench-four-state eco-top-check-floorplan eco-top-scan-shift \
+        eco-xcheck eco-xcheck-netlist eco-flat-timing eco-clock-tree-check \
+        eco-bus-plan-check; do
     step "$target" make BUILD="$BUILD" NUM_THREADS="$THREADS" "$target"
 done
 
