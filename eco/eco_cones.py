@@ -256,14 +256,22 @@ def main():
     added_keys = [key for key in eco_keys if key not in old_registers]
     kept_keys = [key for key in eco_keys if key in old_registers]
 
-    # A kept register whose kind of flop changes (an enable flop for a flop
-    # with a mux ahead, say) gets the scan twin of its new kind.
-    swaps = []
+    # A kept register keeps its flop where synthesis chose another kind: an
+    # enable flop whose new logic has no enable loads on every edge, and a
+    # plain flop whose new logic has one gets a mux that holds its output.
+    enable_kept = []
+    enable_added = []
     for key in kept_keys:
-        old_master = layout.cells[old_registers[key]]
+        old_base = re.sub(r"^s", "", base_of(layout.cells[old_registers[key]]))
         new_base = base_of(new.cells[new_registers[key]])
-        if re.sub(r"^s", "", base_of(old_master)) != new_base:
-            swaps.append((old_registers[key], new_base, re.sub(r".*_", "", old_master)))
+        if old_base == new_base:
+            continue
+        if old_base == "e" + new_base:
+            enable_kept.append(key)
+        elif new_base == "e" + old_base:
+            enable_added.append(key)
+        else:
+            fail(f"{key} changes from {layout.cells[old_registers[key]]} to {new.cells[new_registers[key]]}")
 
     # OLD CONE
     # A buffer on an input port is the port's own and stays.
@@ -369,9 +377,24 @@ def main():
         for pin, net in new.pins[name].items():
             connections.append((cell_names[name], pin, eco_net(net)))
     added_flops = []
+    muxes = []
     for key in eco_keys:
         name = new_registers[key]
         target = old_registers.get(key, name)
+        if key in enable_kept:
+            connections.append((target, "D", eco_net(new.pins[name]["D"])))
+            connections.append((target, "DE", "1'b1"))
+            continue
+        if key in enable_added:
+            mux = f"{ECO_TAG}_hold_{len(muxes)}"
+            output = f"{ECO_TAG}_hold_net_{len(muxes)}"
+            muxes.append((mux, output))
+            connections.append((mux, "A0", layout.pins[target]["Q"]))
+            connections.append((mux, "A1", eco_net(new.pins[name]["D"])))
+            connections.append((mux, "S", eco_net(new.pins[name]["DE"])))
+            connections.append((mux, "X", output))
+            connections.append((target, "D", output))
+            continue
         for pin in new.data_pins(name):
             connections.append((target, pin, eco_net(new.pins[name][pin])))
         if key in added_keys:
@@ -392,6 +415,13 @@ def main():
 
     constants = sorted({net for _, _, net in connections if net and net.startswith("1'b")})
 
+    # Nets whose pins the plan changes, before scan, clock and repair.
+    planned_nets = {net for _, _, net in connections if net and not net.startswith("1'b")}
+    for name in removable:
+        planned_nets.update(layout.pins[name].values())
+    for key in kept_keys:
+        planned_nets.update(layout.pins[old_registers[key]][pin] for pin in layout.data_pins(old_registers[key]))
+
     # TCL
     def tcl(word):
         return "{" + word + "}"
@@ -401,14 +431,14 @@ def main():
         out.write("set eco_disconnect [list " + " ".join(
             f"[list {tcl(old_registers[key])} {pin}]" for key in kept_keys
             for pin in layout.data_pins(old_registers[key])) + "]\n")
-        out.write("set eco_swaps [list " + " ".join(
-            f"[list {tcl(name)} {base} {size}]" for name, base, size in swaps) + "]\n")
         out.write("set eco_cells [list " + " ".join(
-            f"[list {cell_names[name]} {new.cells[name]}]" for name in sorted(new_cone)) + "]\n")
+            [f"[list {cell_names[name]} {new.cells[name]}]" for name in sorted(new_cone)]
+            + [f"[list {mux} {PREFIX}mux2_1]" for mux, _ in muxes]) + "]\n")
         out.write("set eco_flops [list " + " ".join(
             f"[list {tcl(name)} {master} {tcl(clock)} {tcl(' '.join(reset))} [list " + " ".join(tcl(s) for s in siblings) + "]]"
             for name, master, clock, reset, siblings in added_flops) + "]\n")
-        out.write("set eco_new_nets [list " + " ".join(sorted(set(n for n in nets.values() if n and n.startswith(ECO_TAG)))) + "]\n")
+        new_nets = {net for net in nets.values() if net and net.startswith(ECO_TAG)} | {output for _, output in muxes}
+        out.write("set eco_new_nets [list " + " ".join(sorted(new_nets)) + "]\n")
         out.write("set eco_constants [list " + " ".join(tcl(c) for c in constants) + "]\n")
         out.write("set eco_connections [list " + " ".join(
             f"[list {tcl(inst)} {pin} {tcl(net)}]" for inst, pin, net in connections) + "]\n")
@@ -417,12 +447,14 @@ def main():
         out.write(f"registers changed: {len(kept_keys)}\n")
         out.write(f"registers added: {len(added_keys)} ({', '.join(added_keys[:8])}{' ...' if len(added_keys) > 8 else ''})\n")
         out.write(f"registers removed: {len(dropped)}\n")
-        out.write(f"registers that change their kind of flop: {len(swaps)}\n")
+        out.write(f"registers whose new logic has no enable, on an enable flop: {len(enable_kept)}\n")
+        out.write(f"registers whose new logic has an enable, on a plain flop: {len(enable_added)}\n")
         out.write(f"old cone: {len(old_cone)} cells, of which {len(old_cone & removable)} feed only the changed registers\n")
         out.write(f"cells to remove: {len(removable)}\n")
         out.write(f"new cone: {len(new_cone)} cells\n")
-        out.write(f"cells to add: {len(new_cone) + len(added_keys)} before scan, clock and repair\n")
+        out.write(f"cells to add: {len(new_cone) + len(added_keys) + len(muxes)} before scan, clock and repair\n")
         out.write(f"constants: {len(constants)}\n")
+        out.write(f"nets whose pins change: {len(planned_nets)} before scan, clock and repair\n")
     print(open(out_report).read(), end="")
 
 

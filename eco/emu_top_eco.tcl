@@ -84,40 +84,6 @@ foreach name $eco_remove {
   odb::dbInst_destroy $inst
 }
 
-# SWAP
-# The instance is made anew under its name, in its place, and takes over
-# every connection that its new kind has.
-set swapped {}
-foreach swap $eco_swaps {
-  lassign $swap name base size
-  set inst [find_inst $name]
-  set twin [scan_twin $base $size]
-  if {$twin eq "NULL"} {
-    stage_error "no scan flop of kind $base for $name"
-  }
-  set location [$inst getLocation]
-  set orient [$inst getOrient]
-  set connections {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      lappend connections [[$iterm getMTerm] getName] [$iterm getNet]
-      touch [$iterm getNet] 1
-    }
-  }
-  odb::dbInst_destroy $inst
-  set inst [odb::dbInst_create $block $twin $name]
-  $inst setOrient $orient
-  $inst setLocation {*}$location
-  $inst setPlacementStatus PLACED
-  foreach {pin net} $connections {
-    set iterm [$inst findITerm $pin]
-    if {$iterm ne "NULL"} {
-      $iterm connect $net
-    }
-  }
-  lappend swapped $inst
-}
-
 # ADD
 set added {}
 foreach net $eco_new_nets {
@@ -146,6 +112,9 @@ if {[llength $eco_constants] > 0} {
   set tie [odb::dbInst_create $block [$db findMaster $tie_cell] eco11_tie]
   lappend added $tie
   foreach {constant pin} {1'b0 LO 1'b1 HI} {
+    if {$constant ni $eco_constants} {
+      continue
+    }
     set net [odb::dbNet_create $block eco11_tie_[string tolower $pin]]
     [$tie findITerm $pin] connect $net
     dict set constant_nets $constant [$net getName]
@@ -375,7 +344,7 @@ close $scan_report
 set_placement_padding -masters $tie_cell -left 1 -right 1
 set locked {}
 foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [lsearch -exact $swapped $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -465,15 +434,20 @@ proc balance_branches {} {
   close $report
 }
 
+# The routed row gap reads the new cones up to 0.5 ns slower than the
+# placement estimates do (first passes of the ECO), so they are repaired
+# with that margin before the route.
+set placement_margin 0.5
+
 keep_start $locked
 estimate_parasitics -placement
 balance_branches
 set before [cell_states]
 repair_design
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $placement_margin
 set repaired [take_repairs $before]
 legalize $locked
-puts "ECO: [llength $added] cells added, [llength $eco_remove] removed, [llength $swapped] swapped, repair changed $repaired"
+puts "ECO: [llength $added] cells added, [llength $eco_remove] removed, repair changed $repaired"
 
 # ROUTE
 # A call of the detailed router that stops with violations left is
@@ -511,7 +485,7 @@ proc unroute_touched {} {
   return $rerouted
 }
 
-foreach inst [concat $added $swapped] {
+foreach inst $added {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
@@ -521,22 +495,26 @@ global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.
 route_touched $stage_dir/drc_eco.rpt
 
 # TIMING REPAIR ON THE EXTRACTED WIRES
-# As in the 1.0 final stage, with the start's cells kept as they are.
-extract_parasitics -for_timing -ext_model_file [corner_rules $setup_corner]
-read_constraints
-foreach inst $locked {
-  set_dont_touch [sta::db_inst_to_sta $inst]
-}
-report_checks -path_delay max -corner $setup_corner -group_path_count 5 -digits 3 > $stage_dir/eco_routed.setup.rpt
-report_checks -path_delay min -corner $hold_corner -group_path_count 5 -digits 3 > $stage_dir/eco_routed.hold.rpt
-set setup_slack [sta::worst_slack -max]
-set hold_slack [sta::worst_slack -min]
-puts [format "ECO: routed, setup %.3f ns, hold %.3f ns" $setup_slack $hold_slack]
-if {$setup_slack < $eco_setup_margin || $hold_slack < $hold_margin} {
+# As in the 1.0 final stage, with the start's cells and nets kept as they
+# are. Rerouted nets can lose what repair gained, so repair and route take
+# up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  extract_parasitics -for_timing -ext_model_file [corner_rules $setup_corner]
+  read_constraints
+  set setup_slack [sta::worst_slack -max]
+  set hold_slack [sta::worst_slack -min]
+  puts [format "ECO: timing round %d, setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
+  if {$round == 1} {
+    report_checks -path_delay max -corner $setup_corner -group_path_count 5 -digits 3 > $stage_dir/eco_routed.setup.rpt
+    report_checks -path_delay min -corner $hold_corner -group_path_count 5 -digits 3 > $stage_dir/eco_routed.hold.rpt
+  }
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin} {
+    break
+  }
   set touched {}
   set before [cell_states]
   global_route -start_incremental
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin [expr {2 * $eco_setup_margin}]
   repair_timing -hold -hold_margin $hold_margin
   set repaired [take_repairs $before]
   legalize $locked
