@@ -51,3 +51,45 @@ $(ECO)/emu_top/picture/stamp: $(ECO)/emu_top/final/stamp FORCE
 eco-equivalence: $(ECO)/emu_top/equivalence/stamp
 $(ECO)/emu_top/equivalence/stamp: $(ECO)/emu_top/final/stamp FORCE
 	$(call run_stage,eco equivalence,final,$(call equivalence,$(@D)/work,emu_top,$(ECO)/emu_top/final/emu_top.v,$(ECO)/emu_top/synth/stages,$(abspath $(call liberty_at,top,$(SETUP_CORNER))),$(top_BLACKBOXES),$(top_CLOCKS),$(eco_RTL),$(top_EQUIVALENCE)),$(COMMON) $(eco_RTL) $(call liberty_at,top,$(SETUP_CORNER)) $(ECO)/emu_top/final/emu_top.v)
+
+# OWN CHECKS OF RELEASE 1.1
+# Each check runs in a make of its own with BUILD=$(ECO), where the cluster
+# and the macros are those of 1.0. The checks build nothing, so a missing
+# result fails them. The floorplan is checked on the final database, since
+# the ECO has no placement stage. Flat timing compares the top's 1.1 hand-off
+# views, and the four-state checks read the patched copies of the sources.
+ECO_CHECKS := top-scan-shift top-check-floorplan flat-timing clock-tree-check bus-plan-check \
+  xcheck-netlist xcheck bench-four-state
+eco_check_settings = BUILD=$(ECO) CHECK_STAGE=final TOP_VIEWS=$(HANDOFF)/emu_top/emu_top_CORNER.lib \
+  XCHECK_RTL="$(eco_RTL)" XCHECK_BENCH="$(addprefix $(ECO_SRC)/,$(XCHECK_BENCH))" \
+  BENCH_DESIGN=$(ECO_SRC)/designs/emu_top.json BENCH_FILES=$(ECO_SRC)/files.f
+
+.PHONY: eco-checks $(ECO_CHECKS:%=eco-%)
+$(ECO_CHECKS:%=eco-%): eco-%:
+	@$(MAKE) --no-print-directory $(eco_check_settings) $*
+
+# The copied tb/files.f still names rtl/ and tb/, so the bench reads a list
+# with the copy's paths.
+eco-bench-four-state: $(ECO_SRC)/files.f
+$(ECO_SRC)/files.f: $(ECO_SRC)/tb/files.f
+	sed 's#^\(rtl\|tb\)/#$(ECO_SRC)/\1/#' $< > $@
+
+eco-checks:
+	@failed=; \
+	for check in $(ECO_CHECKS:%=eco-%); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; failed="$$failed $$check"; }; \
+	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "eco-checks: $$(( $(words $(ECO_CHECKS)) - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ]
+
+# FROZEN EXCEPTIONS
+# The sign-off configuration of the ECO names every cell that the ECO
+# removes or adds to the clock tree. The list is written from the ECO
+# stage's edits and committed, so that sign-off holds a rerun of the ECO
+# to the same change.
+ECO_FROZEN := signoff/emu_top_eco.frozen.toml
+.PHONY: eco-frozen-except
+eco-frozen-except: $(ECO)/emu_top/final/stamp
+	python3 eco/frozen_except.py $(ECO)/emu_top/final/eco_edits.tcl $(ECO)/emu_top/final/eco_branches.rpt $(ECO_FROZEN)
