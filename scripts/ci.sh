@@ -46,12 +46,20 @@ step top-bench-four-state make NUM_THREADS=4 bench-four-state
 step cluster-layout make NUM_THREADS="$THREADS" cluster-ci
 step top-layout make NUM_THREADS="$THREADS" top-ci
 
+# ECO OF RELEASE 1.1
+# Patched sources, their synthesis and the ECO stage on the routed 1.0 top,
+# the patched testbench with its coverage and mutants, and the proof of the
+# ECO'd netlist against the patched RTL.
+step eco-layout make NUM_THREADS="$THREADS" eco-final
+step eco-function signoff run signoff/emu_top_eco.toml -j "$THREADS" \
+    --only lock,design,bench,mutants,coverage --out "$LOG_DIR/signoff-eco-function"
+
 # FLOW SLACK
 # Negative slack at the last stage of the flow fails unless signoff/pending
-# lists the level's slack as open.
+# lists the level's slack as open. The ECO'd top is listed as emu_top_eco.
 flow_slack() {
-    local level=$1 stage=$2
-    local summary=build/$level/$stage/$stage.summary
+    local level=$1 stage=$2 folder=${3:-build/$1}
+    local summary=$folder/$stage/$stage.summary
     [[ -f $summary ]] || { echo "no summary $summary"; return 1; }
     local setup hold
     setup=$(awk '$1 == "setup_slack_ns" {print $2}' "$summary")
@@ -69,6 +77,7 @@ flow_slack() {
 }
 step cluster-slack flow_slack emu_cluster "$(make -s print-cluster-ci-stage)"
 step top-slack flow_slack emu_top "$(make -s print-top-ci-stage)"
+step eco-slack flow_slack emu_top_eco final build/eco/emu_top
 
 # EARLY SIGN-OFF ON THE PLACED DATABASES
 step cluster-early signoff run signoff/emu_cluster.toml -j "$THREADS" \
@@ -83,6 +92,7 @@ step top-floorplan make top-check-floorplan
 # EQUIVALENCE OF THE LAST NETLIST
 step cluster-equivalence make cluster-equivalence
 step top-equivalence make top-equivalence
+step eco-equivalence make eco-equivalence
 
 echo
 if ((failed)); then
