@@ -161,7 +161,7 @@ dispatch2       502          met1-met4  0         41         5.54
 dispatch3       2834         met1-met5  0         397        5.40
 read_request0   1274         met1-met5  0         32         6.12
 read_request1   1436         met1-met5  0         31         5.22
-read_request2   1397         met1-met4  0         42         5.82
+read_request2   1397         met1-met5  0         42         5.82
 read_request3   1589         met1-met5  0         36         5.77
 write_request0  1438         met1-met5  0         184        5.85
 write_request1  1014         met1-met5  0         120        5.08
@@ -213,9 +213,15 @@ sru_status     993          met1-met5  0         54         5.44
 sequencer      1585         met1-met5  0         1002       1.33
 dma_in         2588         met1-met5  0         293        1.25
 dma_out        1381         met1-met5  0         231        3.29
-apb_in         729          met1-met4  0         61         6.99
+apb_in         729          met1-met5  0         61         6.99
 apb_out        741          met1-met5  0         78         10.20
 =============  ===========  =========  ========  =========  ==========
+
+Release 1.1 is an ECO on this top (run R25). Its detailed route re-wired
+3,778 nets around the CSR and took a few wires of read_request2 and
+apb_in up to met5, as the other long buses already use it, so their
+layers read met1-met5 from release 1.1 on. On the ECO'd top every other
+item of the tables holds, and the hub cut takes 1076 tracks of its 1090.
 
 No cell of any bus lies inside a cluster outline, and no wire of a bus
 reaches further into a cluster than the cluster's own pins. Repeater
