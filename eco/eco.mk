@@ -36,7 +36,7 @@ $(ECO)/emu_top/synth/stamp: $(ECO_SRC)/stamp $(top_NEEDS) FORCE
 # and extraction on a copy of the 1.0 top's final database, then the GDS.
 eco-final: $(ECO)/emu_top/final/stamp
 $(ECO)/emu_top/final/stamp: $(ECO)/emu_top/synth/stamp $(BUILD)/emu_top/final/stamp FORCE
-	$(call run_stage,eco final,$(EMU_MODE),EMU_ECO_START=$(ECO_START) EMU_ECO_NETLIST=$(ECO)/emu_top/synth/emu_top.v \
+	$(call run_stage,eco final,$(EMU_MODE),EMU_ECO_START=$(ECO_START) EMU_ECO_NETLIST=$(ECO)/emu_top/synth/emu_top.v EMU_ECO_LOG=$(@D)/eco.log \
 	  $(call layout_env,top,final) EMU_BUILD=$(ECO)/emu_top $(call layout,eco/emu_top_eco.tcl,$(@D)/eco.log) && \
 	  $(call gds,top,$(@D)),$(eco_SCRIPTS) flow/gds.py $(call level_files,emu_top,final) $(top_SDC) $(top_MACRO_GDS) \
 	  $(ECO_START) $(ECO)/emu_top/synth/emu_top.v)

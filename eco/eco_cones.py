@@ -322,13 +322,22 @@ def main():
                     work.append(output)
         return parent
 
+    replaced = {(old_registers[key], pin) for key in kept_keys for pin in layout.data_pins(old_registers[key])}
+
+    def depth(parent, net):
+        count = 0
+        while parent[net] is not None:
+            net = parent[net][1]
+            count += 1
+        return count
+
+    # An input port keeps its buffer, so its tree's root is never taken.
     def nearest_tree_net(root):
         parent = buffer_tree(root)
-        best, best_count = root, 0
-        for net in parent:
-            count = sum(1 for load in layout.loads.get(net, []) if load[0] in removable)
-            if count > best_count:
-                best, best_count = net, count
+        candidates = [net for net in parent if not (net == root and len(parent) > 1 and layout.source(root)[0] == "port")]
+        def score(net):
+            return sum(1 for load in layout.loads.get(net, []) if load[0] in removable or load in replaced)
+        best = max(candidates, key=lambda net: (score(net), depth(parent, net), net))
         net = best
         while parent[net] is not None:
             name, net = parent[net]
@@ -414,6 +423,24 @@ def main():
             added_flops.append((name, new.cells[name], new.pins[name].get("CLK"), reset, siblings[:40]))
 
     constants = sorted({net for _, _, net in connections if net and net.startswith("1'b")})
+
+    # Cells of the start that fed only removed cells and the replaced data
+    # pins, and that the new logic does not take, go as well.
+    used = {net for _, _, net in connections}
+    while True:
+        dangling = set()
+        for name, master in layout.cells.items():
+            if name in removable or is_sequential(master) or layout.is_macro(name):
+                continue
+            outputs = [net for pin, net in layout.pins[name].items() if layout.direction(master, pin) == "OUTPUT"]
+            loads = [load for net in outputs for load in layout.loads.get(net, [])]
+            if not loads or any(net in used for net in outputs):
+                continue
+            if all(load[0] in removable or load in replaced for load in loads):
+                dangling.add(name)
+        if not dangling:
+            break
+        removable |= dangling
 
     # Nets whose pins the plan changes, before scan, clock and repair.
     planned_nets = {net for _, _, net in connections if net and not net.startswith("1'b")}

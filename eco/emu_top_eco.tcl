@@ -56,9 +56,7 @@ proc find_net {name} {
   return $net
 }
 
-# Nets that lose a pin lose their wires before the incremental route. Nets
-# that only gain one keep theirs, and the incremental global route takes off
-# what it must.
+# Nets touched by the change, and whether they lost a pin (ROUTE).
 set touched {}
 proc touch {net {lost 0}} {
   if {$net ne "NULL"} {
@@ -450,8 +448,44 @@ legalize $locked
 puts "ECO: [llength $added] cells added, [llength $eco_remove] removed, repair changed $repaired"
 
 # ROUTE
-# A call of the detailed router that stops with violations left is
+# Nets that lose a pin, and nets of up to 40 pins that gain one, lose their
+# wires and are routed anew. Clock nets and larger nets that only gain a
+# pin keep their wires, and the incremental global route takes off what it
+# must. A call of the detailed router that stops with violations left is
 # followed by up to two more, which go on from its wires.
+proc unroute_touched {} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  foreach {name lost} $::touched {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    set small [expr {[llength [$net getITerms]] <= 40 && [$net getSigType] ne "CLOCK"}]
+    if {!$lost && !$small} {
+      continue
+    }
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+  }
+  return $rerouted
+}
+
+# The router leaves a loop in a net now and then, which it does not count
+# as a violation. The wiring check lists each such net in the stage's log,
+# and those nets are routed anew, up to three times.
+proc wiring_fault_nets {} {
+  set file [open $::env(EMU_ECO_LOG)]
+  set nets {}
+  foreach {line net} [regexp -all -line -inline {^(?:Loop|Open|Dead end)\s+(\S+)\s} [read $file]] {
+    lappend nets $net
+  }
+  close $file
+  return [lsort -unique $nets]
+}
+
 proc route_touched {report} {
   for {set call 1} {$call <= 3} {incr call} {
     detailed_route -output_drc $report -droute_end_iter $::route_end_iteration -verbose 0
@@ -463,26 +497,22 @@ proc route_touched {report} {
       break
     }
   }
-  check_routed $report
-}
-
-proc unroute_touched {} {
-  set block [ord::get_db_block]
-  set rerouted 0
-  foreach {name lost} $::touched {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
-      continue
+  for {set attempt 1} {$attempt <= 3 && $violations == 0 && [check_wiring -verbose] > 0} {incr attempt} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    set nets {}
+    foreach name [wiring_fault_nets] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets $name
+      }
     }
-    if {!$lost} {
-      continue
-    }
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr rerouted
+    puts "ECO: wiring faults, routed anew: $nets"
+    global_route -end_incremental -congestion_report_file $::stage_dir/congestion_eco_wiring.rpt
+    detailed_route -output_drc $report -droute_end_iter $::route_end_iteration -verbose 0
   }
-  return $rerouted
+  check_routed $report
 }
 
 foreach inst $added {
@@ -494,31 +524,35 @@ puts "ECO: [unroute_touched] nets to route again, [dict size $touched] touched"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
 route_touched $stage_dir/drc_eco.rpt
 
-# TIMING REPAIR ON THE EXTRACTED WIRES
+# REPAIR ON THE EXTRACTED WIRES
 # As in the 1.0 final stage, with the start's cells and nets kept as they
-# are. Rerouted nets can lose what repair gained, so repair and route take
-# up to three rounds.
+# are, and with slew and load too: a register of the start whose output
+# now also feeds new logic can be over its limits once routed. Rerouted
+# nets can lose what repair gained, so repair and route take up to three
+# rounds.
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -for_timing -ext_model_file [corner_rules $setup_corner]
   read_constraints
   set setup_slack [sta::worst_slack -max]
   set hold_slack [sta::worst_slack -min]
-  puts [format "ECO: timing round %d, setup %.3f ns, hold %.3f ns" $round $setup_slack $hold_slack]
+  set limits [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
+  puts [format "ECO: repair round %d, setup %.3f ns, hold %.3f ns, %d pins over their limits" $round $setup_slack $hold_slack $limits]
   if {$round == 1} {
     report_checks -path_delay max -corner $setup_corner -group_path_count 5 -digits 3 > $stage_dir/eco_routed.setup.rpt
     report_checks -path_delay min -corner $hold_corner -group_path_count 5 -digits 3 > $stage_dir/eco_routed.hold.rpt
   }
-  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin} {
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin && $limits == 0} {
     break
   }
   set touched {}
   set before [cell_states]
   global_route -start_incremental
+  repair_design
   repair_timing -setup -setup_margin [expr {2 * $eco_setup_margin}]
   repair_timing -hold -hold_margin $hold_margin
   set repaired [take_repairs $before]
   legalize $locked
-  puts "ECO: timing repair changed $repaired cells, [unroute_touched] nets to route again"
+  puts "ECO: repair changed $repaired cells, [unroute_touched] nets to route again"
   global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco_repair.rpt
   route_touched $stage_dir/drc_eco.rpt
 }

@@ -1,7 +1,7 @@
 # Written by eco/frozen_except.py from the ECO stage's edits; do not edit.
 [frozen]
 except = [
-  # cells of the CSR's old fan-in cones, removed (594)
+  # cells of the CSR's old fan-in cones, removed (589)
   "_10820_",
   "_10821_",
   "_10822_",
@@ -496,16 +496,12 @@ except = [
   "_17131_",
   "_17132_",
   "antbuf14896",
-  "load_slew9142",
-  "load_slew9145",
-  "load_slew9567",
   "load_slew9802",
   "load_slew9803",
   "load_slew9823",
   "load_slew9824",
   "load_slew9890",
   "load_slew9928",
-  "rebuffer10352",
   "rebuffer10575",
   "rebuffer10576",
   "rebuffer11132",
@@ -579,7 +575,6 @@ except = [
   "rebuffer8050",
   "rebuffer8205",
   "rebuffer8238",
-  "rebuffer863",
   "rebuffer895",
   "rebuffer896",
   "rebuffer905",

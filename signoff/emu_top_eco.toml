@@ -21,19 +21,20 @@ keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the CSR's fan-in cones are replaced by those of the release 1.1 RTL, and its new flops join the clock tree"
 
 # ECO TARGETS
-# From the ECO's plan (eco_plan.rpt), fixed before its final run: the 594
-# cells of the old cones go, and the 751 cells of the new cones and flops
-# come with at most the repair share that the 1.0 layout added to the same
-# cones (503 synthesized cells became 661, 31%), so 751 x 1.35 = 1014. No
-# cell of the start moves. The plan changes the pins of 1,745 nets, and the
-# router may re-wire two neighbours for each of them in the row gap.
+# From the ECO's plan (eco_plan.rpt), fixed before its final run: the 589
+# cells of the old cones go, and the 752 cells of the new cones, flops and
+# hold mux come with at most the repair share that the 1.0 layout added to
+# the same cones (503 synthesized cells became 661, 31%), so 752 x 1.35 =
+# 1015. No cell of the start moves. The plan changes the pins of 1,708
+# nets, and the router may re-wire two neighbours for each of them in the
+# row gap, so 3 x 1708 = 5124.
 [[goal]]
 figure = "cells_removed"
-max = 594
+max = 589
 
 [[goal]]
 figure = "cells_added"
-max = 1014
+max = 1015
 
 [[goal]]
 figure = "cells_moved"
@@ -41,7 +42,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 5235
+max = 5124
 
 [[mode]]
 name = "func"
