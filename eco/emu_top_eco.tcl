@@ -12,6 +12,22 @@ read_constraints
 set block [ord::get_db_block]
 set db [ord::get_db]
 set changed_registers {u_csr.*}
+set start_names {}
+foreach inst [$block getInsts] {
+  dict set start_names [$inst getName] 1
+}
+
+# Repair may take out again cells that the ECO added, so the new cells are
+# found by name whenever they are needed after it.
+proc new_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![dict exists $::start_names [$inst getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
 
 # CONNECTIONS OF THE START
 set dump [open $stage_dir/layout_pins.tsv w]
@@ -177,16 +193,37 @@ foreach inst $added {
   }
 }
 
+# SPREAD
+# New cells that start at one mean point would pile up there and take more
+# tracks than the row gap has, so the global placer spreads them among the
+# locked cells of the start. The clock, reset and scan connections of the
+# new flops follow from where they land.
+set_placement_padding -masters $tie_cell -left 1 -right 1
+set locked {}
+foreach inst [$block getInsts] {
+  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+global_placement -skip_initial_place -density $place_density -random_seed $place_seed
+
 # CLOCK, RESET AND SCAN ENABLE OF NEW FLOPS
 # Each new flop takes the nets of the nearest register of the start that
-# shares its clock and reset. Where more than three new flops would join one
-# net that a buffer drives, they get a copy of that buffer instead, fed from
-# the buffer's own input, so that the branch keeps its load and its clock
-# arrival. The copy is placed with the new cells.
+# shares its clock and reset. New flops on a clock leaf, and more than three
+# on a reset or scan enable net that a buffer drives, get copies of that
+# buffer instead, fed from the buffer's own input, one for each run of at
+# most eight flops from west to east. Each branch then stays short, and the
+# leaf keeps its load and its clock arrival. A copy stands at the middle of
+# its flops.
 proc distance {first second} {
   lassign [inst_center $first] x1 y1
   lassign [inst_center $second] x2 y2
   return [expr {abs($x1 - $x2) + abs($y1 - $y2)}]
+}
+
+proc compare_x {first second} {
+  return [expr {[lindex [inst_center $first] 0] - [lindex [inst_center $second] 0]}]
 }
 
 proc net_buffer {net} {
@@ -225,7 +262,7 @@ foreach {key insts} $branches {
   lassign $key pin net_name
   set net [find_net $net_name]
   set driver [net_buffer $net]
-  if {[llength $insts] <= 3 || $driver eq ""} {
+  if {$driver eq "" || ([llength $insts] <= 3 && $pin ne "CLK")} {
     foreach inst $insts {
       [$inst findITerm $pin] connect $net
     }
@@ -234,32 +271,38 @@ foreach {key insts} $branches {
     continue
   }
   set input [[$driver findITerm A] getNet]
-  set copy [odb::dbInst_create $block [$driver getMaster] eco11_branch_$copies]
-  set branch [odb::dbNet_create $block eco11_branch_net_$copies]
-  if {[$net getSigType] eq "CLOCK"} {
-    $branch setSigType CLOCK
-  }
-  [$copy findITerm A] connect $input
-  [$copy findITerm X] connect $branch
   touch $input
-  foreach inst $insts {
-    [$inst findITerm $pin] connect $branch
-  }
-  lappend added $copy
-  if {$pin eq "CLK"} {
-    foreach iterm [$net getITerms] {
-      if {[[$iterm getMTerm] getName] eq "CLK"} {
-        lappend clock_copies [list $copy [lindex $insts 0] [$iterm getInst]]
-        break
+  set sorted [lsort -command compare_x $insts]
+  set runs [expr {([llength $sorted] + 7) / 8}]
+  set length [expr {([llength $sorted] + $runs - 1) / $runs}]
+  for {set first 0} {$first < [llength $sorted]} {incr first $length} {
+    set group [lrange $sorted $first [expr {$first + $length - 1}]]
+    set copy [odb::dbInst_create $block [$driver getMaster] eco11_branch_$copies]
+    set branch [odb::dbNet_create $block eco11_branch_net_$copies]
+    if {[$net getSigType] eq "CLOCK"} {
+      $branch setSigType CLOCK
+    }
+    [$copy findITerm A] connect $input
+    [$copy findITerm X] connect $branch
+    foreach inst $group {
+      [$inst findITerm $pin] connect $branch
+    }
+    lappend added $copy
+    if {$pin eq "CLK"} {
+      foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK"} {
+          lappend clock_copies [list $copy [lindex $group 0] [$iterm getInst]]
+          break
+        }
       }
     }
+    set xs [lmap inst $group {lindex [inst_center $inst] 0}]
+    set ys [lmap inst $group {lindex [inst_center $inst] 1}]
+    $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $copy setPlacementStatus PLACED
+    puts $branch_report "$pin: [llength $group] flops on [$branch getName], a copy of [$driver getName] ([[$driver getMaster] getName]) on [$input getName]"
+    incr copies
   }
-  set xs [lmap inst $insts {lindex [inst_center $inst] 0}]
-  set ys [lmap inst $insts {lindex [inst_center $inst] 1}]
-  $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-  $copy setPlacementStatus PLACED
-  puts $branch_report "$pin: [llength $insts] flops on [$branch getName], a copy of [$driver getName] ([[$driver getMaster] getName]) on [$input getName]"
-  incr copies
 }
 close $branch_report
 
@@ -335,19 +378,7 @@ foreach clock [dict keys $clock_of] {
 }
 close $scan_report
 
-# SPREAD AND LEGALIZE
-# New cells that start at one mean point would pile up there and take more
-# tracks than the row gap has, so the global placer spreads them among the
-# locked cells of the start before they are legalized.
-set_placement_padding -masters $tie_cell -left 1 -right 1
-set locked {}
-foreach inst [$block getInsts] {
-  if {[lsearch -exact $added $inst] < 0 && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-global_placement -skip_initial_place -density $place_density -random_seed $place_seed
+# LEGALIZE
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
@@ -386,9 +417,6 @@ proc take_repairs {before} {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
       continue
-    }
-    if {![dict exists $before $name]} {
-      lappend ::added $inst
     }
     incr changed
     foreach iterm [$inst getITerms] {
@@ -445,14 +473,26 @@ repair_design
 repair_timing -setup -setup_margin $placement_margin
 set repaired [take_repairs $before]
 legalize $locked
-puts "ECO: [llength $added] cells added, [llength $eco_remove] removed, repair changed $repaired"
+puts "ECO: [llength [new_cells]] cells added, [llength $eco_remove] removed, repair changed $repaired"
 
 # ROUTE
 # Nets that lose a pin, and nets of up to 40 pins that gain one, lose their
-# wires and are routed anew. Clock nets and larger nets that only gain a
-# pin keep their wires, and the incremental global route takes off what it
+# wires and are routed anew. Clock nets (a net with a clock pin) and larger
+# nets that only gain a pin keep their wires, and the incremental global route takes off what it
 # must. A call of the detailed router that stops with violations left is
 # followed by up to two more, which go on from its wires.
+proc clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 proc unroute_touched {} {
   set block [ord::get_db_block]
   set rerouted 0
@@ -461,7 +501,7 @@ proc unroute_touched {} {
     if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
       continue
     }
-    set small [expr {[llength [$net getITerms]] <= 40 && [$net getSigType] ne "CLOCK"}]
+    set small [expr {[llength [$net getITerms]] <= 40 && ![clock_net $net]}]
     if {!$lost && !$small} {
       continue
     }
@@ -515,7 +555,7 @@ proc route_touched {report} {
   check_routed $report
 }
 
-foreach inst $added {
+foreach inst [new_cells] {
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
@@ -523,6 +563,21 @@ foreach inst $added {
 puts "ECO: [unroute_touched] nets to route again, [dict size $touched] touched"
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_eco.rpt
 route_touched $stage_dir/drc_eco.rpt
+
+# ANTENNAS
+# The rerouted nets are checked on their detailed wires, ahead of the last
+# repairs, so that these also see the diodes' load. Diodes from a repair
+# are routed again, up to three rounds.
+for {set round 1} {$round <= 3} {incr round} {
+  set violations [check_antennas]
+  puts "ECO: antenna round $round, $violations nets over the ratio"
+  if {$violations == 0} {
+    break
+  }
+  repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
+  check_placement
+  route_touched $stage_dir/drc_eco.rpt
+}
 
 # REPAIR ON THE EXTRACTED WIRES
 # As in the 1.0 final stage, with the start's cells and nets kept as they
@@ -558,22 +613,13 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
-
-# ANTENNAS
-# The rerouted nets are checked on their detailed wires. Diodes from a
-# repair are routed again, up to three rounds.
-for {set round 1} {$round <= 3} {incr round} {
-  set violations [check_antennas]
-  puts "ECO: antenna round $round, $violations nets over the ratio"
-  if {$violations == 0} {
-    break
-  }
+if {[check_antennas] > 0} {
   repair_antennas $diode_cell -iterations 5 -ratio_margin $antenna_margin
   check_placement
   route_touched $stage_dir/drc_eco.rpt
-}
-if {[check_antennas] > 0} {
-  stage_error "antenna violations remain after three repairs"
+  if {[check_antennas] > 0} {
+    stage_error "antenna violations remain after the repairs"
+  }
 }
 
 # FILL

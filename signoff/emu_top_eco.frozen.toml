@@ -627,7 +627,13 @@ except = [
   "u_csr.conflicts_low_full$_DFFE_PP0P_",
   "u_csr.req_index[3]$_DFFE_PP_",
   "u_issue.stat_conflict$_DFF_PP0_",
-  # copies of leaf clock buffers that drive the new flops (2)
+  # copies of leaf clock buffers that drive the new flops (8)
   "eco11_branch_0",
-  "eco11_branch_3",
+  "eco11_branch_11",
+  "eco11_branch_12",
+  "eco11_branch_13",
+  "eco11_branch_4",
+  "eco11_branch_5",
+  "eco11_branch_6",
+  "eco11_branch_8",
 ]
