@@ -32,3 +32,20 @@ emu_top,setup_slack_ns,0.373939
 emu_top,synth_cells,12355
 emu_top,timed_endpoints,22082
 emu_top,wire_length_um,3.64197e+06
+emu_top_eco,bench_cycles,2766
+emu_top_eco,bench_gate_evals_per_cycle,512
+emu_top_eco,bench_workload_end_ns,26395
+emu_top_eco,bench_workload_start_ns,3854
+emu_top_eco,cell_area_um2,261135
+emu_top_eco,core_area_um2,6.69779e+06
+emu_top_eco,die_area_um2,6.74747e+06
+emu_top_eco,excepted_endpoints,1682
+emu_top_eco,exceptions,12
+emu_top_eco,hold_slack_ns,0.060592
+emu_top_eco,max_delays_ns,69.6
+emu_top_eco,period_ns,9.6
+emu_top_eco,power_mw,297.503
+emu_top_eco,setup_slack_ns,0.359312
+emu_top_eco,synth_cells,12647
+emu_top_eco,timed_endpoints,22290
+emu_top_eco,wire_length_um,3.68624e+06
