@@ -218,10 +218,10 @@ apb_out        741          met1-met5  0         78         10.20
 =============  ===========  =========  ========  =========  ==========
 
 Release 1.1 is an ECO on this top (run R25). Its detailed route re-wired
-3,778 nets around the CSR and took a few wires of read_request2 and
+3,740 nets around the CSR and took a few wires of read_request2 and
 apb_in up to met5, as the other long buses already use it, so their
 layers read met1-met5 from release 1.1 on. On the ECO'd top every other
-item of the tables holds, and the hub cut takes 1076 tracks of its 1090.
+item of the tables holds, and the hub cut takes 1081 tracks of its 1090.
 
 No cell of any bus lies inside a cluster outline, and no wire of a bus
 reaches further into a cluster than the cluster's own pins. Repeater

@@ -114,8 +114,9 @@ E-3  medium    The first access after a reset meets a core that is still      As
                starting, or synchronizers that have not settled.              crossed, and normal completion in the first pclk cycle after   written in the first pclk cycle after rst_n
                                                                               presetn.                                                       rises), ``test=reset_apb`` (read in the
                                                                                                                                              first cycle after presetn rises)
-E-4  medium    The ECO's 34 new clk flops, hung on the two nearest clock      Each group of new flops gets a copy of its leaf's buffer, fed  ECO stage clock budget; clock tree check
-               leaves, moved those leaves' arrival and broke hold at          from the same branch and sized until its flops see the clock   across both levels on the ECO'd top (run
-               u_issue.disp_slot (-0.110 ns). Copies of the 2x leaf buffer    when the leaf's own flops do (4.707 and 4.723 ns against       R25)
-               then reached them 0.3 ns late (skew 0.803 ns).                 4.695 and 4.659 ns).
+E-4  medium    The ECO's 34 new clk flops, hung on the two nearest clock      Each new flop hangs on a copy of its leaf's buffer, fed from   ECO stage clock budget; clock tree check
+               leaves, moved those leaves' arrival and broke hold at          the same branch, one copy for each run of at most eight        across both levels and sign-off clocks on
+               u_issue.disp_slot (-0.110 ns). Copies of the 2x leaf buffer    flops, sized until its flops see the clock within 0.051 ns of  the ECO'd top (run R25)
+               for 17 flops each then reached them 0.3 ns late (skew 0.803    the leaf's own flops.
+               ns), and an 18-flop copy gave 175 ps of clock slew.
 ===  ========  =============================================================  =============================================================  ============================================

@@ -9,13 +9,16 @@ team needs to place, power, clock and time it. The ports and registers are
 specified in ``interface.rst`` and the floorplan is derived in
 ``floorplan.rst``.
 
-The figures come from the layouts of the flow at commit 1a65e26 and name
-the run that measured them (``runs/runs.rst``). The cluster's layout is
-that of R14 unchanged. R21 laid out the top, R22 is the sign-off of both
-levels and R23 the project's own checks on the routed top, all on the
-same DEF and GDS. Budgets and limits are requirements of the
-specification and have no run. A figure that no run has measured says
-so.
+This note describes release 1.1, which adds the CONFLICTS register to the
+routed top of release 1.0 by an ECO (run R25). The ECO changes only the
+CSR's logic and its wires, a few cells of the issue unit and two clock
+leaves, so every other figure below is that of the 1.0 layouts. Those
+come from the flow at commit 1a65e26 and name the run that measured them
+(``runs/runs.rst``). The cluster's layout is that of R14 unchanged. R21
+laid out the top, R22 is the sign-off of both levels and R23 the
+project's own checks on the routed top. Budgets and limits are
+requirements of the specification and have no run. A figure that no run
+has measured says so.
 
 Outline
 -------
@@ -245,9 +248,10 @@ Scan
 
 Every flop is a scan flop. Chain 4c+i runs through a segment of the top's
 ``clk`` flops into chain i of cluster c and out of that cluster's chain.
-Chain 16 holds the top's 80 ``pclk`` flops. The lengths were traced in the
-final netlist and shifted through in simulation, 3241 shifts at 40 ns
-(R23).
+Chain 16 holds the top's 81 ``pclk`` flops. The ECO of release 1.1 put its
+34 new ``clk`` flops in chain 4 and its new ``pclk`` flop in chain 16. The
+lengths were traced in the ECO'd netlist and shifted through in
+simulation, 3343 shifts at 40 ns (R25).
 
 =====  =====  =========  ==========  =============  =====
 Chain  Clock  Top flops  Cluster     Cluster flops  Total
@@ -256,7 +260,7 @@ Chain  Clock  Top flops  Cluster     Cluster flops  Total
 1      clk    258        u_cluster0  817            1075
 2      clk    258        u_cluster0  817            1075
 3      clk    258        u_cluster0  815            1073
-4      clk    258        u_cluster1  817            1075
+4      clk    292        u_cluster1  817            1109
 5      clk    258        u_cluster1  817            1075
 6      clk    258        u_cluster1  817            1075
 7      clk    258        u_cluster1  815            1073
@@ -268,7 +272,7 @@ Chain  Clock  Top flops  Cluster     Cluster flops  Total
 13     clk    258        u_cluster3  817            1075
 14     clk    258        u_cluster3  817            1075
 15     clk    256        u_cluster3  815            1071
-16     pclk   80                                    80
+16     pclk   81                                    81
 =====  =====  =========  ==========  =============  =====
 
 Chain n runs from scan_in[n] to scan_out[n]. ``scan_en`` is the shift
@@ -365,9 +369,11 @@ Hand-off set
 ------------
 
 ``make handoff`` writes the views of each level into
-``build/handoff/LEVEL/``, for LEVEL ``emu_cluster`` and ``emu_top``, from
-the final stage, and reads each of them back (``flow/README.rst``, Hand-off
-set). ``make`` builds them as well.
+``build/handoff/LEVEL/``, for LEVEL ``emu_cluster`` and ``emu_top``, and
+reads each of them back (``flow/README.rst``, Hand-off set). The set is
+that of release 1.1: the top's views come from the ECO'd top
+(``build/eco/emu_top/final``) and the cluster's from its final stage,
+unchanged since release 1.0. ``make`` builds them as well.
 
 ========================  ==================================================
 File                      Content
@@ -412,10 +418,11 @@ Every file of the set is rebuilt from a clean checkout with the kit under
 ==================  ===========================================================
 Command             Result
 ==================  ===========================================================
-``make``            both levels from RTL to GDS, the cluster's views, the
-                    hand-off set and the pictures
-``make signoff``    the layouts, sign-off of the cluster and then the top, and
-                    the project's own checks
+``make``            both levels from RTL to GDS, the ECO of release 1.1, the
+                    cluster's views, the hand-off set and the pictures
+``make signoff``    the layouts, sign-off of the cluster, the 1.0 top and the
+                    ECO'd top, and the project's own checks on the 1.0 and
+                    the ECO'd top
 ``make handoff``    the hand-off set alone, written and read back
 ==================  ===========================================================
 
