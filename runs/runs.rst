@@ -35,5 +35,6 @@ R22  both         1a65e26  sign-off     +0.374  0.000   +0.058  none      0    2
 R23  emu_top      1a65e26  own checks   +0.297  0.000   +0.103  none      0    n/a       n/a    ``r23-top-checks.rst``
 R24  both         a0090e5  release      +0.374  0.000   +0.058  none      0    258,316   n/a    ``r24-release.rst``
 R25  emu_top      84f09ff  ECO (1.1)    +0.359  0.000   +0.061  none      0    261,135   n/a    ``r25-eco.rst``
+R26  both         9c4f167  release      +0.359  0.000   +0.061  none      0    261,135   n/a    ``r26-release11.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
