@@ -219,7 +219,7 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/emu_cluster $(BUILD)/emu_top $(MACROS) $(HANDOFF) $(ECO)
+	rm -rf $(BUILD)/emu_cluster $(BUILD)/emu_top $(MACROS) $(HANDOFF) $(ECO) $(BUILD)/compact
 
 FORCE:
 

@@ -1,0 +1,1 @@
+source flow/emu_top_compact/setup.tcl

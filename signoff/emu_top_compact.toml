@@ -1,0 +1,110 @@
+include = "signoff/emu_top.limits.toml"
+name = "emu_top_compact"
+design = "$build/eco/src/designs/emu_top.json"
+patience = 4
+
+[vars]
+build = "build"   # another build folder: -D build=FOLDER
+trial = "b"       # the trial of the outline: -D trial=NAME
+
+# The derivative is planned and tried, not yet built: the files are those
+# of the trial, whose placed DEF early sign-off reads. Until the
+# derivative's own limits are set it is held to the 1.x top's.
+[files]
+synth = "$build/compact/$trial/emu_top/synth/emu_top.v"
+def = "$build/compact/$trial/emu_top/place/emu_top.def"
+
+# OUTLINE
+# From the plan's outline of the derivative (trial b of the compact note).
+[[goal]]
+figure = "die_area_um2"
+max = 6124300
+
+[[mode]]
+name = "func"
+sdc = ["constraints/emu_top.sdc"]
+vars = { EMU_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/emu_top.sdc"]
+vars = { EMU_MODE = "shift" }
+
+# PORT BUDGETS
+# The specification's budgets bind in functional mode. Shift mode keeps the
+# same delays at its 40 ns period, and the scan ports get a quarter of the
+# period of their chain's clock each way.
+[[timing.port]]
+name = "scan_*"
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = "seq_*"
+modes = ["shift"]
+input_ns = [0.0, 4.3]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "dma_*"
+modes = ["shift"]
+input_ns = [0.0, 3.8]
+output_ns = [0.0, 4.3]
+
+[[timing.port]]
+name = "apb_*"
+modes = ["shift"]
+input_ns = [0.0, 8.0]
+output_ns = [0.0, 8.0]
+
+# MACROS
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "$build/macros/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "emu_cluster"
+lef = "$build/emu_cluster/views/emu_cluster.lef"
+gds = "$build/emu_cluster/final/emu_cluster.gds"
+lib = { slow = "$build/emu_cluster/views/emu_cluster_ss_100C_1v60.lib", typical = "$build/emu_cluster/views/emu_cluster_tt_025C_1v80.lib", fast = "$build/emu_cluster/views/emu_cluster_ff_n40C_1v95.lib" }
+report = "build/signoff/emu_cluster/report.json"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, "emu_cluster/scan_in*" = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and the top's chain segments stitched after the floorplan, ahead of each cluster's chain inputs"
+
+# CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "outside pins, asserted asynchronously and released through u_core_rst and u_apb_rst"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "in scan mode the synchronizers pass the raw pins, which the tester holds inactive while shifting"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.req"]
+reason = "APB request level, taken into clk by u_csr.u_sync_req"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.ack", "u_csr.core_up"]
+reason = "core acknowledge and core-ready levels, taken into pclk by u_csr.u_sync_ack and u_csr.u_sync_core_up"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.req_index", "u_csr.req_write", "u_csr.req_wdata"]
+reason = "held in pclk registers while the request is high; the core reads them only after its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_csr.ack_rdata", "u_csr.ack_error"]
+reason = "held in clk registers while the acknowledge is high; the APB side reads them only after its synchronized acknowledge"
