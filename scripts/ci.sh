@@ -54,6 +54,12 @@ step eco-layout make NUM_THREADS="$THREADS" eco-final
 step eco-function signoff run signoff/emu_top_eco.toml -j "$THREADS" \
     --only lock,design,bench,mutants,coverage --out "$LOG_DIR/signoff-eco-function"
 
+# COMPACT DERIVATIVE
+# The trials of the smaller outline, placed and globally routed from the
+# ECO's netlist, and early sign-off on the kept trial's placed DEF.
+step compact-trials make NUM_THREADS="$THREADS" compact-trials
+step compact-early make NUM_THREADS="$THREADS" COMPACT_TRIAL=b compact-early
+
 # FLOW SLACK
 # Negative slack at the last stage of the flow fails unless signoff/pending
 # lists the level's slack as open. The ECO'd top is listed as emu_top_eco.
