@@ -6,15 +6,17 @@
 # routing in $(BUILD)/compact/NAME. The trials judge the outline, so they
 # stop before the clock tree.
 COMPACT_TRIAL ?= a
-COMPACT_TRIALS := a b
+COMPACT_TRIALS := a b c d
 COMPACT = $(BUILD)/compact/$(COMPACT_TRIAL)
 compact_SCRIPTS := $(LAYOUT_COMMON) flow/emu_top_compact/setup.tcl flow/emu_top_compact/trial_$(COMPACT_TRIAL).tcl \
   $(filter-out $(addprefix flow/emu_top/,$(OWN)),$(wildcard flow/emu_top/*.tcl))
+# As in the 1.x flow, the global route is timed with the cluster's budget
+# views, so that each leg into a cluster is held to its share of the cycle.
 compact_env = EMU_LEVEL=emu_top EMU_STAGE=$(1) EMU_BUILD=$(COMPACT)/emu_top EMU_SDC=$(top_SDC) \
-  EMU_MACRO_LEFS="$(top_MACRO_LEFS)" EMU_MACRO_LIBS="$(top_MACRO_LIBS)" \
+  EMU_MACRO_LEFS="$(top_MACRO_LEFS)" EMU_MACRO_LIBS="$(if $(filter global_route,$(1)),$(top_LAYOUT_MACRO_LIBS),$(top_MACRO_LIBS))" \
   EMU_SETTINGS='source flow/emu_top_compact/trial_$(COMPACT_TRIAL).tcl'
 
-.PHONY: compact compact-synth compact-floorplan compact-place compact-global-route compact-picture compact-early compact-trials
+.PHONY: compact compact-synth compact-floorplan compact-place compact-global-route compact-picture compact-early compact-reference compact-trials
 compact: compact-global-route compact-picture
 
 # The netlist is that of the ECO's synthesis, from the same script and the
@@ -60,5 +62,17 @@ compact-early: $(COMPACT)/emu_top/place/stamp
 	signoff run signoff/emu_top_compact.toml -D build=$(BUILD) -D trial=$(COMPACT_TRIAL) -j $(NUM_THREADS) \
 	  --early $(COMPACT)/emu_top/place/emu_top.def --out $(COMPACT)/signoff-early
 
-compact-trials:
+# REFERENCE
+# The same global route and measures on the placed 1.x top, so that the
+# trials are judged against the outline that they replace.
+compact-reference: $(BUILD)/compact/reference/emu_top/global_route/stamp
+$(BUILD)/compact/reference/emu_top/global_route/stamp: $(BUILD)/emu_top/place/stamp FORCE
+	$(call run_stage,compact reference global route,$(EMU_MODE),mkdir -p $(BUILD)/compact/reference/emu_top && \
+	  ln -sfn $(abspath $(MACROS)) $(BUILD)/compact/reference/macros && \
+	  ln -sfn $(abspath $(BUILD)/emu_top/place) $(BUILD)/compact/reference/emu_top/place && \
+	  $(call compact_env,global_route) EMU_BUILD=$(BUILD)/compact/reference/emu_top EMU_SETTINGS='source flow/emu_top_compact/setup.tcl' \
+	  $(call layout,flow/emu_top_compact/global_route.tcl,$(@D)/global_route.log),$(LAYOUT_COMMON) flow/emu_top_compact/setup.tcl \
+	  flow/emu_top_compact/global_route.tcl $(top_SDC) $(BUILD)/emu_top/place/emu_top.odb)
+
+compact-trials: compact-reference
 	@$(foreach trial,$(COMPACT_TRIALS),$(MAKE) --no-print-directory COMPACT_TRIAL=$(trial) compact &&) true

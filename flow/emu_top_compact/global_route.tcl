@@ -29,6 +29,12 @@ set srams [emu_srams]
 set clusters [emu_clusters]
 set band_bottom [expr {[[[dict get $clusters 1] getBBox] yMin] / $units}]
 set band_top [expr {[[[dict get $clusters 0] getBBox] yMax] / $units}]
+
+# Clusters that do not abut form no band (the 1.x top, with the clusters in
+# the corners), and only the bank rows are cut.
+if {abs([[[dict get $clusters 0] getBBox] yMin] - [[[dict get $clusters 1] getBBox] yMax]) > $units} {
+  set band_top $band_bottom
+}
 set cluster_hub [list [expr {[[[dict get $clusters 0] getBBox] xMax] / $units}] [expr {[[[dict get $clusters 2] getBBox] xMin] / $units}]]
 set bank_hub [list [expr {[[[dict get $srams 0,lo] getBBox] xMax] / $units}] [expr {[[[dict get $srams 2,lo] getBBox] xMin] / $units}]]
 set north_row [list [expr {[[[dict get $srams 0,lo] getBBox] yMin] / $units}] [expr {[[[dict get $srams 0,lo] getBBox] yMax] / $units}]]
@@ -96,6 +102,9 @@ proc leg_registers {start direction} {
   set found {}
   set seen [dict create]
   set front [list [$start getNet]]
+  if {[string match *dbBTerm $start]} {
+    set start ""
+  }
   set depth 0
   while {[llength $front] > 0 && $depth < 12} {
     set next {}
@@ -146,6 +155,24 @@ proc longest_leg {pins direction} {
   return [list $longest $pair]
 }
 
+proc port_legs {pattern} {
+  set longest 0.0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    set direction [expr {[$bterm getIoType] eq "INPUT" ? "forward" : "back"}]
+    set box [$bterm getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2.0}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    foreach end [leg_registers $bterm $direction] {
+      lassign [pin_centre $end] ex ey
+      set longest [expr {max($longest, (abs($ex - $px) + abs($ey - $py)) / $::units)}]
+    }
+  }
+  return $longest
+}
+
 proc iterms_of {inst pattern} {
   set pins {}
   foreach iterm [$inst getITerms] {
@@ -183,6 +210,14 @@ dict for {key sram} $srams {
     }
   }
 }
+foreach {bus pattern} {sequencer seq_* dma dma_* apb apb_*} {
+  set length [port_legs $pattern]
+  if {$length == 0.0} {
+    stage_error "no register found behind the $pattern ports"
+  }
+  puts $legs [format "%s %.0f" $bus $length]
+  dict set longest_legs $bus $length
+}
 close $legs
 
 # CONGESTION
@@ -205,6 +240,10 @@ puts $summary "overflow_edges $overflow_edges"
 puts $summary "overflow_tracks $overflow_tracks"
 foreach region {cluster_band north_bank_row south_bank_row} {
   lassign $worst($region) used y width layers
+  if {$used == 0} {
+    puts $summary "cut_$region none"
+    continue
+  }
   puts $summary [format "cut_%s %d at y %.1f, hub %.1f um, met2 and met4 %s, adjusted tracks %.0f, through share %.0f" \
     $region $used $y $width $layers [expr {$width * $vertical_tracks_per_um}] [expr {$width * $vertical_tracks_per_um * $through_share}]]
 }
