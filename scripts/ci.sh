@@ -58,7 +58,7 @@ step eco-function signoff run signoff/emu_top_eco.toml -j "$THREADS" \
 # The trials of the smaller outline, placed and globally routed from the
 # ECO's netlist, and early sign-off on the kept trial's placed DEF.
 step compact-trials make NUM_THREADS="$THREADS" compact-trials
-step compact-early make NUM_THREADS="$THREADS" COMPACT_TRIAL=b compact-early
+step compact-early make NUM_THREADS="$THREADS" COMPACT_TRIAL=c compact-early
 
 # FLOW SLACK
 # Negative slack at the last stage of the flow fails unless signoff/pending

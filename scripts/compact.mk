@@ -5,7 +5,7 @@
 # read after the 1.x top's settings, and runs from the floorplan to global
 # routing in $(BUILD)/compact/NAME. The trials judge the outline, so they
 # stop before the clock tree.
-COMPACT_TRIAL ?= a
+COMPACT_TRIAL ?= c
 COMPACT_TRIALS := a b c d
 COMPACT = $(BUILD)/compact/$(COMPACT_TRIAL)
 compact_SCRIPTS := $(LAYOUT_COMMON) flow/emu_top_compact/setup.tcl flow/emu_top_compact/trial_$(COMPACT_TRIAL).tcl \

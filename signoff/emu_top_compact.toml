@@ -5,7 +5,7 @@ patience = 4
 
 [vars]
 build = "build"   # another build folder: -D build=FOLDER
-trial = "b"       # the trial of the outline: -D trial=NAME
+trial = "c"       # the trial of the outline: -D trial=NAME
 
 # The derivative is planned and tried, not yet built: the files are those
 # of the trial, whose placed DEF early sign-off reads. Until the
@@ -15,10 +15,10 @@ synth = "$build/compact/$trial/emu_top/synth/emu_top.v"
 def = "$build/compact/$trial/emu_top/place/emu_top.def"
 
 # OUTLINE
-# From the plan's outline of the derivative (trial b of the compact note).
+# From the plan's outline of the derivative (trial c of the compact note).
 [[goal]]
 figure = "die_area_um2"
-max = 6124300
+max = 6028200
 
 [[mode]]
 name = "func"
