@@ -120,3 +120,45 @@ E-4  medium    The ECO's 34 new clk flops, hung on the two nearest clock      Ea
                for 17 flops each then reached them 0.3 ns late (skew 0.803    the leaf's own flops.
                ns), and an 18-flop copy gave 175 ps of clock slew.
 ===  ========  =============================================================  =============================================================  ============================================
+
+Compact derivative
+------------------
+
+The plan of ``emu_top_compact`` (Compact derivative of the top) was reviewed
+against the requirements and the plan alone, with the sections of the
+floorplan and bus plan notes that it cites, for three kinds of fault: in
+ordinary operation, at limits and mode changes, and against the budgets.
+The farthest clock sink (C-2) was found in all three.
+
+===  ========  =============================================================  =============================================================  ============================================
+ID   Severity  Failing case                                                   Fix                                                            Covered by
+===  ========  =============================================================  =============================================================  ============================================
+C-1  high      The band's 914 wires hold only while every station and return  The plan states the condition, and the outline comes from      band cut of each trial (runs R27 to R30); the
+               multiplexer stands on its own cluster's side of the mid-line.  trial c, whose band takes 925 of 934. The cut varied from 891   derivative's detailed routing
+               A station placed across it adds its bus again, and trial b     to 987 at the same hub with placement, so the building of the
+               took 987 tracks against a share of 934, which by the plan's    derivative must confirm the margin or hold the stations to
+               rule needs a hub of 615 um.                                    their clusters' halves.
+C-2  low       The farthest clock sinks are the clk1 pins of the south row's  The plan gives 3.22 mm and compares with the 1.x SRAM pin at   the derivative's clock tree and clock tree
+               outer SRAMs, 0.70 mm across and 2.52 mm down (3.22 mm), not    3.23 mm, which the 1.x tree served within 4.75 ns, and names   check
+               the 2.8 mm of clk0 that the plan gave.                         the two column-gap branches as the ones to watch.
+C-3  medium    The bank rows' cut of 706 counts the outer SRAMs' read data    The bank rows' count is corrected to about 500 (measured 590   trials c and d (runs R29, R30)
+               and write and port 0 pins, which are reached from the cluster  to 602), and the band sets the width. Trial d, sized so, took
+               channels. Only about 500 wires cross, so the bank rows do not  966 tracks against a share of 915 in the band, which needs
+               set the width and the binding band was over its share.         trial c's width.
+C-4  medium    The leg from dma_resp_ready to resp_space, the least slack of  Every port leg is measured: DMA 1.75 mm in trial c (1.x 2.59   port legs of the trials' global route stage
+               1.x (2588 um, 1.25 ns), is missing from the legs of the        mm), sequencer 1.90 mm (1.x 1.67 mm), APB 0.56 mm.             (run R29)
+               outline.
+C-5  medium    The 4.5 ns gr_data budget was argued from the 1.x legs'        The trials time the legs on the cluster's budget views at      global route of trials a to d and of the
+               whole-path slack (3.14 ns), which includes the path inside     global route: -1.208 ns in trial c against -2.269 ns for the   1.x placement (runs R27 to R30)
+               the cluster, so it did not show that the top's part fits.      1.x placement at the same point, which the 1.x flow then
+                                                                              closed (+0.116 ns, run R21).
+C-6  low       The 914 wires were called a floor, but a return multiplexer    The plan calls 914 the count with one multiplexer a cluster    compact note, Cuts
+               split across the band takes about 266 read data wires in       and states the 5.4 mm2 argument against about 860 as well.
+               place of 320, about 860 in all.
+C-7  low       The APB ports need 113 um of edge at two met3 tracks a pin,    The pins run from the channel's cluster edge down along the    floorplan of trials b to d (runs R28 to R30)
+               more than the 85 um south channel, and the plan did not say    die-edge channel beside bank 1's outer SRAM, as the plan now
+               where the rest go.                                             says.
+C-8  low       The 1.x bus plan check would hold the derivative to the 1.x    The plan leaves the 1.x bus plan to the 1.x top and gives the  open: the derivative's bus plan
+               hub share (1090) and fail the south row's read pins, which     derivative a bus plan of its own when it is built.
+               now face the south edge.
+===  ========  =============================================================  =============================================================  ============================================
