@@ -4,8 +4,11 @@ Runs
 One row per run that decided something. Setup figures are at ss_100C_1v60
 with 5% OCV and 0.3 ns uncertainty, hold at ff_n40C_1v95, from the flow's own
 timing unless the row says sign-off. Utilization is placed cells and taps over
-the core (macros included at the top). Commits name the tree that made the
-run; a run made on uncommitted files names the commit that first held them.
+the core (macros included at the top). The compact rows are trials of the
+derivative ``emu_top_compact`` at global route, timed with the cluster's
+budget views and ideal clocks before any repair on the global routes.
+Commits name the tree that made the run; a run made on uncommitted files
+names the commit that first held them.
 
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 Run  Level        Commit   Stage        WNS     TNS     Hold    Overflow  DRC  Area um2  Util.  Record
@@ -36,5 +39,9 @@ R23  emu_top      1a65e26  own checks   +0.297  0.000   +0.103  none      0    n
 R24  both         a0090e5  release      +0.374  0.000   +0.058  none      0    258,316   n/a    ``r24-release.rst``
 R25  emu_top      84f09ff  ECO (1.1)    +0.359  0.000   +0.061  none      0    261,135   n/a    ``r25-eco.rst``
 R26  both         9c4f167  release      +0.359  0.000   +0.061  none      0    261,135   n/a    ``r26-release11.rst``
+R27  compact      6a23a86  global rte.  -1.777  -61.99  +0.134  none      n/a  238,207   71.1%  ``r27-compact-a.rst``
+R28  compact      6a23a86  global rte.  -1.538  -51.01  +0.176  none      n/a  236,937   71.1%  ``r28-compact-b.rst``
+R29  compact      6a23a86  global rte.  -1.208  -55.50  +0.154  none      n/a  237,864   72.2%  ``r29-compact-c.rst``
+R30  compact      6a23a86  global rte.  -1.685  -79.24  +0.117  none      n/a  236,466   72.5%  ``r30-compact-d.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
