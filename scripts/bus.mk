@@ -31,7 +31,7 @@ bus-plan-measure:
 
 # FAULTS
 # Each fault is written into a DEF copy of the database by
-# scripts/faults/bus_plan.tcl. The check must fail on the copy with the
+# tests/cases/faults/bus_plan.tcl. The check must fail on the copy with the
 # checks named here, and with no other check that passes on the database
 # itself.
 BUS_FAULTS := moved-register=bank1_lo_dout/length+bank1_lo_dout/register_distance added-station=dispatch3/stations
@@ -47,7 +47,7 @@ bus-plan-faults:
 	  for entry in $(BUS_FAULTS); do \
 	    fault=$${entry%%=*}; expected=" $$(echo $${entry#*=} | tr + ' ') "; out=$(BUS)/faults/$$fault; \
 	    if ! BUS_FAULT=$$fault BUS_FAULT_DEF=$$out.def $(bus_plan_env) EMU_CHECK_DB=$(bus_plan_database) \
-	        $(call layout,scripts/faults/bus_plan.tcl,$$out.inject.log) > $$out.inject.out 2>&1; then \
+	        $(call layout,tests/cases/faults/bus_plan.tcl,$$out.inject.log) > $$out.inject.out 2>&1; then \
 	      echo "$$fault: not injected, see $$out.inject.out"; missed=$$((missed + 1)); continue; \
 	    fi; \
 	    grep '^Fault: ' $$out.inject.out; \

@@ -19,7 +19,7 @@ $(LEVELS:%=%-check-floorplan): %-check-floorplan:
 
 # FAULTS
 # Each fault is written into a copy of the level's database by
-# scripts/faults/inject.tcl. The check must fail on the copy with every
+# tests/cases/faults/inject.tcl. The check must fail on the copy with every
 # check named after the fault, and with no other check that passes on the
 # database itself. The routing fault changes the settings only.
 cluster_FAULTS := utilization=utilization pin-edge=pin_edge supply-pin=supply_pins met5-wire=layers \
@@ -40,7 +40,7 @@ run_faults = $(call check_env,$(1)) EMU_CHECK_DB=$(call check_database,$(1)) \
     out=$(CHECK_FAULTS)/$$fault; settings=; \
     case $$fault in *-routing) settings='$(FAULT_SETTINGS)';; esac; \
     if ! $(call check_env,$(1)) EMU_CHECK_DB=$(call check_database,$(1)) EMU_FAULT=$$fault EMU_FAULT_DEF=$$out.def \
-        $(call layout,scripts/faults/inject.tcl,$$out.inject.log) > $$out.inject.out 2>&1; then \
+        $(call layout,tests/cases/faults/inject.tcl,$$out.inject.log) > $$out.inject.out 2>&1; then \
       echo "$$fault: not injected, see $$out.inject.out"; missed=$$((missed + 1)); continue; \
     fi; \
     EMU_SETTINGS="$$settings" $(call check_env,$(1)) EMU_CHECK_DB=$$out.def \

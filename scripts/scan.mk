@@ -48,7 +48,7 @@ $(LEVELS:%=%-scan-shift): %-scan-shift:
 
 # SCAN FAULTS
 # Each fault is written into a copy of a netlist by
-# scripts/faults/scan_netlist.tcl, and the shift must fail on the copy
+# tests/cases/faults/scan_netlist.tcl, and the shift must fail on the copy
 # with the line given here. The crossed chains must show each other's
 # stream, and a core reset that follows a chain flop must spoil every
 # chain but the pclk one.
@@ -58,7 +58,7 @@ top_SCAN_FAULT := reset
 top_SCAN_FAULT_SHOWS := SCAN FAIL: 16 of 17 chains
 
 scan_fault = folder=$(SCAN)/fault-$(1); mkdir -p $$folder; \
-  if ! tclsh scripts/faults/scan_netlist.tcl $($(1)_SCAN_FAULT) $(BUILD)/$($(1)_NAME)/$(SCAN_STAGE)/$($(1)_NAME).v \
+  if ! tclsh tests/cases/faults/scan_netlist.tcl $($(1)_SCAN_FAULT) $(BUILD)/$($(1)_NAME)/$(SCAN_STAGE)/$($(1)_NAME).v \
       $$folder/$($(1)_NAME).v $($(1)_BLOCK_NETLISTS) > $$folder/inject.out 2>&1; then \
     cat $$folder/inject.out; echo "$(1) $($(1)_SCAN_FAULT): not injected"; missed=$$((missed + 1)); \
   else \
@@ -112,7 +112,7 @@ XCHECK_FAULT_REGISTER := dma_resp_valid
 
 xcheck-faults:
 	@folder=$(XCHECK)/fault-no-reset; mkdir -p $$folder; \
-	tclsh scripts/faults/no_reset.tcl $(XCHECK_FAULT_FILE) $(XCHECK_FAULT_REGISTER) $$folder/$(notdir $(XCHECK_FAULT_FILE)) || exit 1; \
+	tclsh tests/cases/faults/no_reset.tcl $(XCHECK_FAULT_FILE) $(XCHECK_FAULT_REGISTER) $$folder/$(notdir $(XCHECK_FAULT_FILE)) || exit 1; \
 	if ( $(call xcheck,$$folder,$(XCHECK_BENCH) $(filter-out $(XCHECK_FAULT_FILE),$(top_RTL)) $$folder/$(notdir $(XCHECK_FAULT_FILE)),$(RTL_DEFINES)) ) > $$folder/check.out 2>&1; then \
 	  echo "xcheck fault: the check passed"; exit 1; \
 	fi; \
