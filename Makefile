@@ -62,7 +62,8 @@ SETUP_CORNER := ss_100C_1v60
 COMMON := tools/flow.mk flow/stamp.sh flow/lib/platform.tcl
 LAYOUT_COMMON := $(COMMON) flow/lib/common.tcl flow/lib/settings.tcl tools/layout.tcl $(MACROS)/sky130_fd_sc_hd.lef
 synth_SCRIPTS := $(COMMON) tools/synth.tcl
-floorplan_SCRIPTS := $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/outline.tcl flow/lib/pdn.tcl flow/lib/scan.tcl
+floorplan_SCRIPTS := $(LAYOUT_COMMON) flow/lib/floorplan.tcl flow/lib/outline.tcl flow/lib/pdn.tcl flow/lib/scan.tcl \
+  flow/lib/macro_floorplan.tcl
 place_SCRIPTS := $(LAYOUT_COMMON) flow/lib/place.tcl flow/lib/scan.tcl
 cts_SCRIPTS := $(LAYOUT_COMMON) flow/lib/cts.tcl flow/lib/clock_tree.tcl
 route_SCRIPTS := $(LAYOUT_COMMON) flow/lib/route.tcl

@@ -5,9 +5,12 @@ import pya
 # Given by klayout -rd: design (a DEF), out (the PNG), lefs and macro_lefs
 # (space-separated lists), leave_out (a pattern of the cells not drawn: fill,
 # taps, decap) and clock_cells (a pattern, searched in the instance's name
-# and master, of the cells drawn in the clock colour).
+# and master, of the cells drawn in the clock colour). With congestion (a
+# global router's congestion report), each gcell edge over its capacity is
+# drawn over the placement in one of three shades by the tracks it lacks.
 skipped = re.compile(leave_out)
 clock = re.compile(clock_cells)
+congestion = globals().get("congestion")
 
 # MASTERS
 masters = {}
@@ -38,6 +41,8 @@ picture = pya.Layout()
 picture.dbu = 0.001
 canvas = picture.create_cell("picture")
 kinds = ["die", "cell", "clock", "macro"]
+if congestion:
+    kinds += ["light", "medium", "heavy"]
 layers = {kind: picture.layer(number + 1, 0) for number, kind in enumerate(kinds)}
 canvas.shapes(layers["die"]).insert(pya.DBox(*die))
 
@@ -56,6 +61,19 @@ for found in placed.finditer(components):
     canvas.shapes(layers[kind]).insert(pya.DBox(x, y, x + width, y + height))
     counts[kind] += 1
 
+# CONGESTION
+# A report entry gives the tracks over capacity, "congestion:N", and the
+# gcell's box.
+if congestion:
+    with open(congestion) as file:
+        report = file.read()
+    entry = re.compile(r"congestion:(\d+)\s*\n\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)")
+    for found in entry.finditer(report):
+        lacking = int(found.group(1))
+        kind = "heavy" if lacking >= 6 else "medium" if lacking >= 3 else "light"
+        canvas.shapes(layers[kind]).insert(pya.DBox(*[float(value) for value in found.groups()[1:]]))
+        counts[kind] += 1
+
 # DRAWING
 view = pya.LayoutView()
 index = view.show_layout(picture, True)
@@ -65,6 +83,9 @@ styles = {
     "cell": (0x6f8fbf, 0x6f8fbf),
     "clock": (0xe07020, 0xe07020),
     "macro": (0xe8e0c8, 0x303030),
+    "light": (0xf0c000, 0xf0c000),
+    "medium": (0xf07000, 0xf07000),
+    "heavy": (0xd00000, 0xd00000),
 }
 for kind in kinds:
     properties = pya.LayerPropertiesNode()
@@ -83,3 +104,6 @@ height = int(round(width * (die[3] - die[1]) / (die[2] - die[0])))
 view.save_image(out, width, height)
 print("picture: %s written, %d x %d px, %d cells, %d clock cells, %d macros"
       % (out, width, height, counts["cell"], counts["clock"], counts["macro"]))
+if congestion:
+    print("picture: congested gcell edges %d light, %d medium, %d heavy"
+          % (counts["light"], counts["medium"], counts["heavy"]))

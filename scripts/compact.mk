@@ -30,7 +30,7 @@ $(COMPACT)/emu_top/synth/stamp: $(ECO)/emu_top/synth/stamp FORCE
 compact-floorplan: $(COMPACT)/emu_top/floorplan/stamp
 $(COMPACT)/emu_top/floorplan/stamp: $(COMPACT)/emu_top/synth/stamp $(top_NEEDS) FORCE
 	$(call run_stage,compact $(COMPACT_TRIAL) floorplan,$(EMU_MODE),$(call compact_env,floorplan) \
-	  $(call layout,flow/emu_top_compact/floorplan.tcl,$(@D)/floorplan.log),$(compact_SCRIPTS) flow/lib/pdn.tcl flow/lib/scan.tcl \
+	  $(call layout,flow/lib/floorplan.tcl,$(@D)/floorplan.log),$(compact_SCRIPTS) $(floorplan_SCRIPTS) \
 	  flow/emu_top_compact/floorplan.tcl $(top_SDC) $(top_MACRO_LEFS) $(COMPACT)/emu_top/synth/emu_top.v)
 
 compact-place: $(COMPACT)/emu_top/place/stamp
@@ -44,16 +44,16 @@ $(COMPACT)/emu_top/global_route/stamp: $(COMPACT)/emu_top/place/stamp FORCE
 	$(call run_stage,compact $(COMPACT_TRIAL) global route,$(EMU_MODE),$(call compact_env,global_route) \
 	  $(call layout,flow/emu_top_compact/global_route.tcl,$(@D)/global_route.log) && \
 	  { grep -h 'GRT-9010\|GRT-0096\|overflow' $(@D)/global_route.log > $(@D)/overflow.txt || true; },$(compact_SCRIPTS) \
-	  flow/emu_top_compact/global_route.tcl $(top_SDC) $(COMPACT)/emu_top/place/emu_top.odb)
+	  flow/lib/macro_floorplan.tcl flow/emu_top_compact/global_route.tcl $(top_SDC) $(COMPACT)/emu_top/place/emu_top.odb)
 
 # PICTURE
 # The placement with the global router's congested gcells drawn over it.
 compact-picture: $(COMPACT)/emu_top/picture/stamp
 $(COMPACT)/emu_top/picture/stamp: $(COMPACT)/emu_top/global_route/stamp FORCE
-	$(call run_stage,compact $(COMPACT_TRIAL) picture,global_route,klayout -zz -r flow/emu_top_compact/congestion.py \
+	$(call run_stage,compact $(COMPACT_TRIAL) picture,global_route,klayout -zz -r flow/picture.py \
 	  -rd design=$(COMPACT)/emu_top/place/emu_top.def -rd congestion=$(COMPACT)/emu_top/global_route/congestion.rpt \
 	  -rd out=$(@D)/emu_top_compact.png -rd lefs="$(filter-out %.tlef,$(GDS_LEFS))" -rd macro_lefs="$(top_MACRO_LEFS)" \
-	  -rd leave_out='$(PICTURE_LEAVE_OUT)' > $(@D)/picture.out 2>&1,flow/emu_top_compact/congestion.py flow/stamp.sh \
+	  -rd leave_out='$(PICTURE_LEAVE_OUT)' -rd clock_cells='$(PICTURE_CLOCK)' > $(@D)/picture.out 2>&1,flow/picture.py flow/stamp.sh \
 	  $(COMPACT)/emu_top/place/emu_top.def $(COMPACT)/emu_top/global_route/congestion.rpt)
 
 # EARLY SIGN-OFF
@@ -71,7 +71,7 @@ $(BUILD)/compact/reference/emu_top/global_route/stamp: $(BUILD)/emu_top/place/st
 	  ln -sfn $(abspath $(MACROS)) $(BUILD)/compact/reference/macros && \
 	  ln -sfn $(abspath $(BUILD)/emu_top/place) $(BUILD)/compact/reference/emu_top/place && \
 	  $(call compact_env,global_route) EMU_BUILD=$(BUILD)/compact/reference/emu_top EMU_SETTINGS='source flow/emu_top_compact/setup.tcl' \
-	  $(call layout,flow/emu_top_compact/global_route.tcl,$(@D)/global_route.log),$(LAYOUT_COMMON) flow/emu_top_compact/setup.tcl \
+	  $(call layout,flow/emu_top_compact/global_route.tcl,$(@D)/global_route.log),$(LAYOUT_COMMON) flow/emu_top_compact/setup.tcl flow/lib/macro_floorplan.tcl \
 	  flow/emu_top_compact/global_route.tcl $(top_SDC) $(BUILD)/emu_top/place/emu_top.odb)
 
 compact-trials: compact-reference

@@ -13,14 +13,6 @@ if {[dict size $srams] != 8 || [dict size $clusters] != 4 || $macro_count != 12}
   stage_error "expected 8 SRAMs and 4 clusters, found [dict size $srams], [dict size $clusters] and $macro_count macros in all"
 }
 
-proc snap_down {value grid {offset 0.0}} {
-  return [expr {floor(($value - $offset) / $grid + 1e-6) * $grid + $offset}]
-}
-
-proc snap_up {value grid {offset 0.0}} {
-  return [expr {ceil(($value - $offset) / $grid - 1e-6) * $grid + $offset}]
-}
-
 # ORIENTATIONS
 # The SRAMs stand turned a quarter, with the dout1 edge toward the hub. R90
 # and MXR90 both keep the port 0 controls on the south edge, so that both
@@ -39,33 +31,12 @@ foreach orient {R90 MXR90 R270 MYR90} {
 }
 $sram_probe setOrient R0
 
-# The southern clusters are mirrored about the x axis, so that the pin
-# order along the hub edge is the same in all four, seen from the die's
-# middle.
 set cluster_probe [dict get $clusters 0]
-$cluster_probe setOrient R0
-switch [pin_side $cluster_probe *] {
-  east {
-    array set cluster_orient {0 R0 1 MX 2 MY 3 R180}
-  }
-  west {
-    array set cluster_orient {0 MY 1 R180 2 R0 3 MX}
-  }
-  default {
-    stage_error "the cluster's pins must lie on a vertical edge of its abstract"
-  }
-}
+array set cluster_orient [hub_orientations $cluster_probe]
 puts "Floorplan: SRAMs $sram_orient(west) west and $sram_orient(east) east, clusters [array get cluster_orient]"
 
 # SIZES
-foreach library [[ord::get_db] getLibs] {
-  set row_site [$library findSite $::site]
-  if {$row_site ne "NULL"} {
-    break
-  }
-}
-set site_width [microns [$row_site getWidth]]
-set row_height [microns [$row_site getHeight]]
+lassign [row_site_size] site_width row_height
 set column_width [microns [[$sram_probe getMaster] getHeight]]
 set bank_height [microns [[$sram_probe getMaster] getWidth]]
 set cluster_width [microns [[$cluster_probe getMaster] getWidth]]
@@ -91,20 +62,7 @@ set cluster_height [microns [[$cluster_probe getMaster] getHeight]]
 # hub's own logic is wired on the same layers.
 set crossing_wires 1087
 set through_share 0.75
-set vertical_tracks 0.0
-foreach layer {met2 met4} {
-  set routing_layer [$tech findLayer $layer]
-  set pitch [microns [$routing_layer getPitch]]
-  set adjustment [expr {[dict exists $route_adjustments $layer] ? [dict get $route_adjustments $layer] : 0.0}]
-  set vertical_tracks [expr {$vertical_tracks + (1.0 - $adjustment) / $pitch}]
-  foreach strap $grid_straps {
-    lassign $strap strap_layer width strap_pitch
-    if {$strap_layer eq $layer} {
-      set blocked [expr {($width + 2.0 * [microns [$routing_layer getSpacing]] + [microns [$routing_layer getWidth]]) / $pitch}]
-      set vertical_tracks [expr {$vertical_tracks - 2.0 * $blocked / $strap_pitch}]
-    }
-  }
-}
+set vertical_tracks [hub_tracks_per_um]
 set hub_width [snap_up [snap_up [expr {$crossing_wires / $through_share / $vertical_tracks}] 10.0] $site_width]
 puts [format "Floorplan: %d wires across the hub, %.2f usable vertical tracks per um, hub %.2f um" \
   $crossing_wires $vertical_tracks $hub_width]
@@ -198,28 +156,6 @@ dict for {key inst} $srams {
 set strip_width [expr {5 * $row_height}]
 lassign $macro_halo halo_x halo_y
 
-proc sram_keepout {inst} {
-  global halo_x halo_y strip_width
-  set margin(west) $halo_x
-  set margin(east) $halo_x
-  set margin(south) $halo_y
-  set margin(north) $halo_y
-  set sides {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      set side [iterm_side $inst $iterm]
-      if {$side ni $sides} {
-        lappend sides $side
-        set margin($side) [expr {$margin($side) + $strip_width}]
-      }
-    }
-  }
-  set box [$inst getBBox]
-  return [list \
-    [expr {[microns [$box xMin]] - $margin(west)}] [expr {[microns [$box yMin]] - $margin(south)}] \
-    [expr {[microns [$box xMax]] + $margin(east)}] [expr {[microns [$box yMax]] + $margin(north)}]]
-}
-
 set soft_blockages 0
 set channel_bottom [expr {$core_bottom + $cluster_height + $halo_y}]
 set channel_top [expr {$core_top - $cluster_height - $halo_y}]
@@ -229,43 +165,10 @@ foreach {first_bank left right} [list \
   set keepouts {}
   foreach bank [list $first_bank [expr {$first_bank + 1}]] {
     foreach half {lo hi} {
-      lappend keepouts [sram_keepout [dict get $srams $bank,$half]]
+      lappend keepouts [sram_keepout [dict get $srams $bank,$half] $halo_x $halo_y $strip_width]
     }
   }
-
-  # The side's channels are cut along every keep-out edge, and each piece
-  # that no keep-out covers is blocked.
-  set xs [list $left $right]
-  set ys [list $channel_bottom $channel_top]
-  foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1
-    lappend xs [expr {min(max($x0, $left), $right)}] [expr {min(max($x1, $left), $right)}]
-    lappend ys [expr {min(max($y0, $channel_bottom), $channel_top)}] [expr {min(max($y1, $channel_bottom), $channel_top)}]
-  }
-  set xs [lsort -real -unique $xs]
-  set ys [lsort -real -unique $ys]
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set x0 [lindex $xs $i]
-      set x1 [lindex $xs [expr {$i + 1}]]
-      set y0 [lindex $ys $j]
-      set y1 [lindex $ys [expr {$j + 1}]]
-      if {$x1 - $x0 < $site_width || $y1 - $y0 < $row_height} {
-        continue
-      }
-      set covered 0
-      foreach keepout $keepouts {
-        lassign $keepout kx0 ky0 kx1 ky1
-        if {$x0 >= $kx0 - 1e-6 && $x1 <= $kx1 + 1e-6 && $y0 >= $ky0 - 1e-6 && $y1 <= $ky1 + 1e-6} {
-          set covered 1
-        }
-      }
-      if {!$covered} {
-        create_blockage -region [list $x0 $y0 $x1 $y1] -soft
-        incr soft_blockages
-      }
-    }
-  }
+  incr soft_blockages [block_channels $keepouts $left $channel_bottom $right $channel_top $site_width $row_height]
 }
 puts "Floorplan: $soft_blockages soft blockages over the SRAM channels"
 
@@ -296,14 +199,6 @@ set_io_pin_constraint -pin_names {pclk presetn apb_* scan_*} -region left:$west_
 
 # Buses keep their bit order along the edge, the bundle one slot at a time
 # so that the groups can pass the clock pin.
-proc bus_bits {bus first count} {
-  set bits {}
-  for {set bit $first} {$bit < $first + $count} {incr bit} {
-    lappend bits "$bus\[$bit\]"
-  }
-  return $bits
-}
-
 for {set slot 0} {$slot < 4} {incr slot} {
   set_io_pin_constraint -pin_names [bus_bits seq_op_bundle [expr {96 * $slot}] 96] -group -order
 }

@@ -1,11 +1,3 @@
-source flow/lib/common.tcl
-source flow/lib/pdn.tcl
-source flow/lib/scan.tcl
-
-read_netlist $build/synth/$level.v
-read_constraints
-scan_swap
-
 # MACROS
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -13,14 +5,6 @@ set srams [emu_srams]
 set clusters [emu_clusters]
 if {[dict size $srams] != 8 || [dict size $clusters] != 4} {
   stage_error "expected 8 SRAMs and 4 clusters, found [dict size $srams] and [dict size $clusters]"
-}
-
-proc snap_down {value grid {offset 0.0}} {
-  return [expr {floor(($value - $offset) / $grid + 1e-6) * $grid + $offset}]
-}
-
-proc snap_up {value grid {offset 0.0}} {
-  return [expr {ceil(($value - $offset) / $grid - 1e-6) * $grid + $offset}]
 }
 
 # ORIENTATIONS
@@ -50,35 +34,17 @@ foreach key {west,north west,south east,north east,south} {
 }
 
 set cluster_probe [dict get $clusters 0]
-$cluster_probe setOrient R0
-switch [pin_side $cluster_probe *] {
-  east {
-    array set cluster_orient {0 R0 1 MX 2 MY 3 R180}
-  }
-  west {
-    array set cluster_orient {0 MY 1 R180 2 R0 3 MX}
-  }
-  default {
-    stage_error "the cluster's pins must lie on a vertical edge of its abstract"
-  }
-}
+array set cluster_orient [hub_orientations $cluster_probe]
 puts "Floorplan: SRAMs [array get sram_orient], clusters [array get cluster_orient]"
 
 # SIZES
-foreach library [[ord::get_db] getLibs] {
-  set row_site [$library findSite $::site]
-  if {$row_site ne "NULL"} {
-    break
-  }
-}
-set site_width [microns [$row_site getWidth]]
-set row_height [microns [$row_site getHeight]]
+lassign [row_site_size] site_width row_height
 set column_width [microns [[$sram_probe getMaster] getHeight]]
 set bank_height [microns [[$sram_probe getMaster] getWidth]]
 set cluster_width [microns [[$cluster_probe getMaster] getWidth]]
 set cluster_height [microns [[$cluster_probe getMaster] getHeight]]
 
-set vertical_tracks [usable_vertical_tracks]
+set vertical_tracks [hub_tracks_per_um]
 
 # HUB WIDTHS
 # The hub is cut twice: between the two cluster rows, where the clusters
@@ -175,28 +141,6 @@ dict for {key inst} $srams {
 set strip_width [expr {5 * $row_height}]
 lassign $macro_halo halo_x halo_y
 
-proc sram_keepout {inst} {
-  global halo_x halo_y strip_width
-  set margin(west) $halo_x
-  set margin(east) $halo_x
-  set margin(south) $halo_y
-  set margin(north) $halo_y
-  set sides {}
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      set side [iterm_side $inst $iterm]
-      if {$side ni $sides} {
-        lappend sides $side
-        set margin($side) [expr {$margin($side) + $strip_width}]
-      }
-    }
-  }
-  set box [$inst getBBox]
-  return [list \
-    [expr {[microns [$box xMin]] - $margin(west)}] [expr {[microns [$box yMin]] - $margin(south)}] \
-    [expr {[microns [$box xMax]] + $margin(east)}] [expr {[microns [$box yMax]] + $margin(north)}]]
-}
-
 set soft_blockages 0
 foreach {banks left right bottom top} [list \
   {0} $core_left $hub_left [expr {$north_row_bottom - $cluster_channel(north)}] $core_top \
@@ -206,40 +150,10 @@ foreach {banks left right bottom top} [list \
   set keepouts {}
   foreach bank $banks {
     foreach half {lo hi} {
-      lappend keepouts [sram_keepout [dict get $srams $bank,$half]]
+      lappend keepouts [sram_keepout [dict get $srams $bank,$half] $halo_x $halo_y $strip_width]
     }
   }
-  set xs [list $left $right]
-  set ys [list $bottom $top]
-  foreach keepout $keepouts {
-    lassign $keepout x0 y0 x1 y1
-    lappend xs [expr {min(max($x0, $left), $right)}] [expr {min(max($x1, $left), $right)}]
-    lappend ys [expr {min(max($y0, $bottom), $top)}] [expr {min(max($y1, $bottom), $top)}]
-  }
-  set xs [lsort -real -unique $xs]
-  set ys [lsort -real -unique $ys]
-  for {set i 0} {$i < [llength $xs] - 1} {incr i} {
-    for {set j 0} {$j < [llength $ys] - 1} {incr j} {
-      set x0 [lindex $xs $i]
-      set x1 [lindex $xs [expr {$i + 1}]]
-      set y0 [lindex $ys $j]
-      set y1 [lindex $ys [expr {$j + 1}]]
-      if {$x1 - $x0 < $site_width || $y1 - $y0 < $row_height} {
-        continue
-      }
-      set covered 0
-      foreach keepout $keepouts {
-        lassign $keepout kx0 ky0 kx1 ky1
-        if {$x0 >= $kx0 - 1e-6 && $x1 <= $kx1 + 1e-6 && $y0 >= $ky0 - 1e-6 && $y1 <= $ky1 + 1e-6} {
-          set covered 1
-        }
-      }
-      if {!$covered} {
-        create_blockage -region [list $x0 $y0 $x1 $y1] -soft
-        incr soft_blockages
-      }
-    }
-  }
+  incr soft_blockages [block_channels $keepouts $left $bottom $right $top $site_width $row_height]
 }
 puts "Floorplan: $soft_blockages soft blockages over the bank blocks' channels"
 
@@ -288,14 +202,6 @@ set_io_pin_constraint -pin_names {dma_*} -region bottom:$hub_span
 set_io_pin_constraint -pin_names {pclk presetn apb_*} -region left:$apb_span
 set_io_pin_constraint -pin_names {scan_*} -region left:$scan_span
 
-proc bus_bits {bus first count} {
-  set bits {}
-  for {set bit $first} {$bit < $first + $count} {incr bit} {
-    lappend bits "$bus\[$bit\]"
-  }
-  return $bits
-}
-
 for {set slot 0} {$slot < 4} {incr slot} {
   set_io_pin_constraint -pin_names [bus_bits seq_op_bundle [expr {96 * $slot}] 96] -group -order
 }
@@ -303,19 +209,8 @@ foreach {bus width} {dma_stim_data 64 dma_resp_data 64 apb_paddr 12 apb_pwdata 3
   set_io_pin_constraint -pin_names [bus_bits $bus 0 $width] -group -order
 }
 place_pins -hor_layers met3 -ver_layers met2
-set_layers
 
-# TAPS AND POWER GRID
-tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $endcap_cell \
-  -halo_width_x [lindex $macro_halo 0] -halo_width_y [lindex $macro_halo 1]
-connect_supplies
-build_power_grid
-
-# CHECKS
-check_macros
-check_supplies
-check_grid
-
+# OUTLINE FIGURES
 set summary [open $stage_dir/outline.summary w]
 puts $summary [format "die_width_um %.2f" $die_width]
 puts $summary [format "die_height_um %.2f" $die_height]
@@ -330,6 +225,3 @@ puts $summary [format "cluster_band_um %.2f %.2f" $band_bottom $band_top]
 puts $summary [format "north_row_bottom_um %.2f" $north_row_bottom]
 puts $summary [format "south_row_bottom_um %.2f" $south_row_bottom]
 close $summary
-
-report_stage floorplan
-save_stage

@@ -1,4 +1,5 @@
 source flow/lib/common.tcl
+source flow/lib/macro_floorplan.tcl
 
 read_stage place
 read_constraints
@@ -234,7 +235,7 @@ foreach {match lacking} [regexp -all -inline {congestion:(\d+)} $report] {
 }
 
 # SUMMARY
-set vertical_tracks_per_um [usable_vertical_tracks]
+set vertical_tracks_per_um [hub_tracks_per_um]
 set summary [open $stage_dir/global_route.summary a]
 puts $summary "overflow_edges $overflow_edges"
 puts $summary "overflow_tracks $overflow_tracks"

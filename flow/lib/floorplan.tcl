@@ -1,6 +1,7 @@
 source flow/lib/common.tcl
 source flow/lib/outline.tcl
 source flow/lib/pdn.tcl
+source flow/lib/macro_floorplan.tcl
 source flow/lib/scan.tcl
 
 read_netlist $build/synth/$level.v
@@ -12,7 +13,12 @@ read_constraints
 scan_swap
 
 # OUTLINE, MACROS AND PINS
-source flow/$level/floorplan.tcl
+# A level's settings may name another floorplan script, as the trials of
+# a derivative do.
+if {![info exists floorplan_script]} {
+  set floorplan_script flow/$level/floorplan.tcl
+}
+source $floorplan_script
 set_layers
 
 # TAPS
