@@ -210,6 +210,15 @@ T2 in detail
   channel down along the die-edge channel beside bank 1's outer SRAM, and
   their wires lead through the channel to the CSR. The 36 scan ports run
   likewise from the north channel up (49 um).
+- The cluster channels carry the east-west buses of the bank blocks' outer
+  columns and the west pins. Cut between the column gap and the hub, the
+  south-west channel holds the APB ports (83), bank 1's outer SRAM's write
+  and read ports and read data (84) and its inner SRAM's write port (42),
+  about 210 wires. Its 85 um give 100 tracks of met3, 15 of met5 and 137 of
+  met1 between the rails at the router's adjustments. The global routes of
+  trial c take 162 there (82 on met1, 76 on met3, 4 on met5), and 109 in
+  the north-west channel, so the channels hold their buses with room, and
+  met5 stays free over the macros.
 - The bank rows' cut was first taken as the sequencer's bundle or the
   dispatch buses (at least 390 wires), the read data of the north banks
   (128) and their ports (188), 706 wires, for a hub of 440.5 um between the
