@@ -20,39 +20,23 @@
     "sync": false
   },
   "bench": {
-    "top": "emu_top_tb",
+    "top": "emu_cluster_tb",
     "files": [
-      "rtl/emu_sync.sv",
-      "rtl/emu_reset_sync.sv",
-      "rtl/emu_sram.sv",
-      "rtl/emu_bank.sv",
-      "rtl/emu_issue_match.sv",
-      "rtl/emu_issue_delay.sv",
-      "rtl/emu_issue.sv",
-      "rtl/emu_xbar_read_reg.sv",
-      "rtl/emu_xbar.sv",
-      "rtl/emu_sru.sv",
-      "rtl/emu_csr.sv",
-      "rtl/emu_top.sv",
       "tb/emu_ref_pkg.sv",
-      "tb/emu_tb_pkg.sv",
-      "tb/emu_top_tb.sv"
+      "tb/emu_cluster_tb.sv"
     ],
     "inc": [],
-    "instance": "dut.u_cluster0",
     "plusargs": [
       "+test=workload",
-      "+test=hazard +seed=1",
-      "+test=hazard +seed=10",
-      "+test=hazard_stall +seed=2",
-      "+test=conflict +seed=3",
-      "+test=stall +seed=4",
-      "+test=window +seed=5",
-      "+test=bypass +seed=6",
-      "+test=apb +seed=7",
-      "+test=reset_core +seed=8",
-      "+test=reset_apb +seed=9",
-      "+test=reset_short +seed=12"
+      "+test=bypass +seed=1",
+      "+test=bypass +seed=2",
+      "+test=fill +seed=3",
+      "+test=reset +seed=4",
+      "+test=reset_short +seed=5",
+      "+test=reset_pulse +seed=9",
+      "+test=random +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8"
     ],
     "seconds": 40,
     "timescale": "1ns/1ps"

@@ -9,7 +9,7 @@ synth = "$build/emu_cluster/synth/emu_cluster.v"
 def = "$build/emu_cluster/final/emu_cluster.def"
 gds = "$build/emu_cluster/final/emu_cluster.gds"
 
-# The bench is the top's, so the SRAM model of the store is needed to build it.
+# The top's bench below needs the SRAM model of the store.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 
@@ -57,21 +57,47 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the partition keeps the top's test-mode pin on its boundary; no logic inside the cluster changes in test mode"
 
-# CLUSTER BENCH
-# The cluster at its own ports against a model of one cluster. The bypass run
-# breaks hold rule 2 on purpose, to reach the bypass priority that the issue
-# unit otherwise never exercises.
+# TOP BENCH
+# The top's bench, with the cluster as dut.u_cluster0. It adds to coverage and
+# mutants outside a release.
 [[extra_bench]]
-top = "emu_cluster_tb"
-files = ["tb/emu_ref_pkg.sv", "tb/emu_cluster_tb.sv"]
+top = "emu_top_tb"
+files = [
+  "rtl/emu_sync.sv",
+  "rtl/emu_reset_sync.sv",
+  "rtl/emu_sram.sv",
+  "rtl/emu_bank.sv",
+  "rtl/emu_issue_match.sv",
+  "rtl/emu_issue_delay.sv",
+  "rtl/emu_issue.sv",
+  "rtl/emu_xbar_read_reg.sv",
+  "rtl/emu_xbar.sv",
+  "rtl/emu_sru.sv",
+  "rtl/emu_csr.sv",
+  "rtl/emu_top.sv",
+  "tb/emu_ref_pkg.sv",
+  "tb/emu_tb_pkg.sv",
+  "tb/emu_top_tb.sv",
+]
 timescale = "1ns/1ps"
 plusargs = [
-  "+test=bypass +seed=1",
-  "+test=bypass +seed=2",
-  "+test=fill +seed=3",
-  "+test=reset +seed=4",
-  "+test=reset_short +seed=5",
-  "+test=random +seed=6",
-  "+test=random +seed=7",
-  "+test=random +seed=8",
+  "+test=workload",
+  "+test=hazard +seed=1",
+  "+test=hazard +seed=10",
+  "+test=hazard_stall +seed=2",
+  "+test=conflict +seed=3",
+  "+test=stall +seed=4",
+  "+test=window +seed=5",
+  "+test=bypass +seed=6",
+  "+test=apb +seed=7",
+  "+test=reset_core +seed=8",
+  "+test=reset_apb +seed=9",
+  "+test=reset_short +seed=12",
 ]
+
+# POWER
+# The steady part of the cluster bench's workload run, without the start-up
+# reset and the fill of the file.
+[power]
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
