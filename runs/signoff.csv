@@ -1,8 +1,8 @@
 name,figure,value
-emu_cluster,bench_cycles,2699
-emu_cluster,bench_gate_evals_per_cycle,512
-emu_cluster,bench_workload_end_ns,25915
-emu_cluster,bench_workload_start_ns,3538
+emu_cluster,bench_cycles,3071
+emu_cluster,bench_gate_evals_per_cycle,128
+emu_cluster,bench_workload_end_ns,29371
+emu_cluster,bench_workload_start_ns,571
 emu_cluster,cell_area_um2,263787
 emu_cluster,core_area_um2,425533
 emu_cluster,die_area_um2,436484
@@ -10,7 +10,7 @@ emu_cluster,excepted_endpoints,0
 emu_cluster,exceptions,4
 emu_cluster,hold_slack_ns,0.069749
 emu_cluster,period_ns,9.6
-emu_cluster,power_mw,34.1335
+emu_cluster,power_mw,37.1461
 emu_cluster,setup_slack_ns,0.32181
 emu_cluster,synth_cells,22786
 emu_cluster,timed_endpoints,15516
