@@ -27,7 +27,7 @@ emu_top,exceptions,12
 emu_top,hold_slack_ns,0.058199
 emu_top,max_delays_ns,69.6
 emu_top,period_ns,9.6
-emu_top,power_mw,297.586
+emu_top,power_mw,309.636
 emu_top,setup_slack_ns,0.373939
 emu_top,synth_cells,12355
 emu_top,timed_endpoints,22082
