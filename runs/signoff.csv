@@ -44,7 +44,7 @@ emu_top_eco,exceptions,12
 emu_top_eco,hold_slack_ns,0.060592
 emu_top_eco,max_delays_ns,69.6
 emu_top_eco,period_ns,9.6
-emu_top_eco,power_mw,297.503
+emu_top_eco,power_mw,309.554
 emu_top_eco,setup_slack_ns,0.359312
 emu_top_eco,synth_cells,12647
 emu_top_eco,timed_endpoints,22290
