@@ -42,6 +42,12 @@ step top-function signoff run signoff/emu_top.toml -j "$THREADS" \
 
 step top-bench-four-state make NUM_THREADS=4 bench-four-state
 
+# PROOFS
+# The SRU's shift_two branch, excluded from coverage, is proved out of
+# reach, and the proof must fail with hold rule 1 cut short.
+step sru-proof make sru-proof
+step sru-proof-fault make sru-proof-fault
+
 # LAYOUT AT FULL SIZE
 step cluster-layout make NUM_THREADS="$THREADS" cluster-ci
 step top-layout make NUM_THREADS="$THREADS" top-ci
