@@ -103,4 +103,4 @@ reason = "held in clk registers while the acknowledge is high; the APB side read
 [[coverage.exclude]]
 module = "emu_sru"
 text = ["if (shift_two[s]) begin"]
-reason = "shift_two needs an input read and a compare of 0x7FF at the SRU in one cycle, which no input gives. A compare reaches the SRU after every read of its own bundle, because write delays start at the largest read delay less one, and after every read of an earlier bundle, because of the empty cycles. A later bundle that reads 0x7FF is held until three dispatch cycles past the compare's launch delay (hold rule 1), so its read comes at least one cycle after the compare"
+reason = "shift_two needs an input read and a compare of 0x7FF at the SRU in one cycle, which no input gives. A compare reaches the SRU after every read of its own bundle, because write delays start at the largest read delay less one, and after every read of an earlier bundle, because of the empty cycles. A later bundle that reads 0x7FF is held until three dispatch cycles past the compare's launch delay (hold rule 1), so its read comes at least one cycle after the compare. make sru-proof proves this by induction on the RTL"
