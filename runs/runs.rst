@@ -43,5 +43,7 @@ R27  compact      6a23a86  global rte.  -1.777  -61.99  +0.134  none      n/a  2
 R28  compact      6a23a86  global rte.  -1.538  -51.01  +0.176  none      n/a  236,937   71.1%  ``r28-compact-b.rst``
 R29  compact      6a23a86  global rte.  -1.208  -55.50  +0.154  none      n/a  237,864   72.2%  ``r29-compact-c.rst``
 R30  compact      6a23a86  global rte.  -1.685  -79.24  +0.117  none      n/a  236,466   72.5%  ``r30-compact-d.rst``
+R31  both         4320dad  sign-off     +0.322  0.000   +0.070  none      0    263,787   n/a    ``r31-function.rst``
+R32  both         8611dd6  release      +0.359  0.000   +0.061  none      0    261,135   n/a    ``r31-function.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
