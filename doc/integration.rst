@@ -144,18 +144,19 @@ summed).
 ==========  ====================  ====================  ========
 Level       VPWR worst drop       VGND worst drop       Run
 ==========  ====================  ====================  ========
-cluster     0.326 mV (0.018%)     0.812 mV (0.045%)     R22
-top         0.381 mV (0.021%)     0.409 mV (0.023%)     R22
-both        0.707 mV (0.039%)     1.221 mV (0.068%)     R22
+cluster     0.327 mV (0.018%)     0.815 mV (0.045%)     R31
+top         0.394 mV (0.022%)     0.445 mV (0.025%)     R31
+both        0.721 mV (0.040%)     1.260 mV (0.070%)     R31
 ==========  ====================  ====================  ========
 
 The last row adds the worst node of each level, which bounds the drop to
 any cell of a cluster. The top's figures are estimates. Each cluster is
-loaded as a single instance with the 34.13 mW of its own run, and each
+loaded as a single instance with the 37.15 mW of its own run, and each
 SRAM with the 5.79 mW of its typical Liberty view plus the 6 mW per macro
-that the limits (``signoff/emu_top.limits.toml``) add. The block draws 297.6 mW at
-tt_025C_1v80 on the workload, 230.8 mW of it in the macros (R22), and one
-cluster draws 34.13 mW (R22).
+that the limits (``signoff/emu_top.limits.toml``) add. The block draws
+309.6 mW at tt_025C_1v80 on the workload, 242.9 mW of it in the macros, and
+one cluster draws 37.15 mW over the busy part of the cluster bench's own
+workload (R31).
 
 Clocks
 ------
