@@ -36,3 +36,106 @@ sru-proof-fault:
 	grep -q '^FAIL' $(FORMAL)/sru_pop_fault/sru_pop_fault/status
 	grep -q 'counterexample trace \[basecase\]' $(FORMAL)/sru_pop_fault/sru_pop_fault/logfile.txt
 	grep -q 'failed assertion sru_pop.sru_pop_one at .* step ' $(FORMAL)/sru_pop_fault/sru_pop_fault/logfile.txt
+
+# READ DATA REGISTER MITERS
+# Each case compares the crossbar with a copy in which one read data register
+# instance is a mutant, and every output must match in every cycle. The case
+# name is the instance and then the mutant, as in bank0-no-reset. The module
+# copies are renamed, so both crossbars can be read in one design.
+XBAR_READ_INSTANCES := bank0 bank1 bank2 bank3 sru
+XBAR_READ_MUTANTS := no-reset always-load pending-high
+XBAR_READ_CASES := $(foreach mutant,$(XBAR_READ_MUTANTS),$(addsuffix -$(mutant),$(XBAR_READ_INSTANCES)))
+XBAR_READ_RENAME := 2s/^module emu_xbar_read_reg (/module emu_xbar_read_reg_mutant (/
+
+.PHONY: xbar-read-proof xbar-read-proof-fault $(addprefix xbar-read-,$(XBAR_READ_CASES))
+
+# The draws name pending never reset and pending stuck at 1 at line 12, and
+# the load condition of line 22 stuck at 1, which sits on line 21.
+XBAR_READ_EDIT_no-reset := $(XBAR_READ_RENAME);12s/ or negedge rst_n//;13s/!rst_n/1'b0/
+XBAR_READ_LINES_no-reset := 3
+XBAR_READ_EDIT_always-load := $(XBAR_READ_RENAME);21s/if (pending)/if (1'b1)/
+XBAR_READ_LINES_always-load := 2
+XBAR_READ_EDIT_pending-high := $(XBAR_READ_RENAME);14s/pending <= 1'b0;/pending <= 1'b1;/;16s/pending <= read_en;/pending <= 1'b1;/
+XBAR_READ_LINES_pending-high := 3
+XBAR_READ_EDIT_fault := $(XBAR_READ_RENAME);21s/if (pending)/if (!pending)/
+XBAR_READ_LINES_fault := 2
+
+# $(call xbar_read_copy,FOLDER,INSTANCE,MUTANT)
+xbar_read_copy = rm -rf $(1) && mkdir -p $(1) && \
+  cp rtl/emu_xbar_read_reg.sv formal/xbar_read_miter.sv formal/xbar_read.sby $(1) && \
+  formal/strip_assertions.sh rtl/emu_xbar.sv $(1)/emu_xbar.sv && \
+  formal/mutant_copy.sh rtl/emu_xbar_read_reg.sv $(1)/emu_xbar_read_reg_mutant.sv \
+    $(XBAR_READ_LINES_$(3)) "$(XBAR_READ_EDIT_$(3))" && \
+  formal/mutant_copy.sh $(1)/emu_xbar.sv $(1)/emu_xbar_mutant.sv 2 \
+    "2s/^module emu_xbar (/module emu_xbar_mutant (/;s/^  emu_xbar_read_reg u_read_$(2) (/  emu_xbar_read_reg_mutant u_read_$(2) (/"
+
+xbar-read-proof: $(addprefix xbar-read-,$(XBAR_READ_CASES))
+
+# Only a proof by PDR passes. A time-out or an undecided result leaves no
+# PASS in the status file.
+$(addprefix xbar-read-,$(XBAR_READ_CASES)): xbar-read-%:
+	$(call xbar_read_copy,$(FORMAL)/xbar_read/$*,$(firstword $(subst -, ,$*)),$(patsubst $(firstword $(subst -, ,$*))-%,%,$*))
+	cd $(FORMAL)/xbar_read/$* && $(SBY) -f xbar_read.sby
+	grep -q '^PASS' $(FORMAL)/xbar_read/$*/xbar_read/status
+	grep -q 'engine_0 (abc pdr) returned PASS' $(FORMAL)/xbar_read/$*/xbar_read/logfile.txt
+
+# The fault loads bank 0's register only while pending is low, which must
+# put a stale or wrong word on gr_data.
+xbar-read-proof-fault:
+	$(call xbar_read_copy,$(FORMAL)/xbar_read/bank0-fault,bank0,fault)
+	cd $(FORMAL)/xbar_read/bank0-fault && { $(SBY) -f xbar_read.sby; test $$? = 2; }
+	grep -q '^FAIL' $(FORMAL)/xbar_read/bank0-fault/xbar_read/status
+	grep -q 'counterexample trace: ' $(FORMAL)/xbar_read/bank0-fault/xbar_read/logfile.txt
+	grep -q 'failed assertion xbar_read_miter.gr_data_equal at .* step ' $(FORMAL)/xbar_read/bank0-fault/xbar_read/logfile.txt
+
+# REQUEST SYNCHRONIZER MITERS
+# The CSR is compared with a copy whose u_sync_req is a mutant, at release
+# 1.0 (rtl/) and at release 1.1 (rtl/ with eco/rtl.patch, in a copy under
+# $(FORMAL)/csr_sync/source-1.1). Both clocks and both resets are free.
+CSR_SYNC_RELEASES := 1.0 1.1
+CSR_SYNC_SOURCE_1.0 := rtl
+CSR_SYNC_SOURCE_1.1 := $(FORMAL)/csr_sync/source-1.1/rtl
+CSR_SYNC_RENAME := 2s/^module emu_sync (/module emu_sync_mutant (/
+
+.PHONY: csr-sync-proof csr-sync-proof-fault csr-sync-source-1.1
+.PHONY: $(addprefix csr-sync-,$(CSR_SYNC_RELEASES)) $(addprefix csr-sync-fault-,$(CSR_SYNC_RELEASES))
+
+# q moves to a block of its own without a reset, on the blank line before
+# endmodule, and meta keeps its reset.
+CSR_SYNC_EDIT_no-reset := $(CSR_SYNC_RENAME);14s/^      q <= 1'b0;$$//;17s/^      q <= meta;$$//;20s/^$$/  always_ff @(posedge clk) q <= meta;/
+CSR_SYNC_LINES_no-reset := 4
+CSR_SYNC_EDIT_fault := $(CSR_SYNC_RENAME);14s/q <= 1'b0;/q <= 1'b1;/;17s/q <= meta;/q <= 1'b1;/
+CSR_SYNC_LINES_fault := 3
+
+# $(call csr_sync_copy,FOLDER,SOURCE,MUTANT)
+csr_sync_copy = rm -rf $(1) && mkdir -p $(1) && \
+  cp $(2)/emu_sync.sv $(2)/emu_csr.sv formal/csr_sync_miter.sv formal/csr_sync.sby $(1) && \
+  formal/mutant_copy.sh $(2)/emu_sync.sv $(1)/emu_sync_mutant.sv \
+    $(CSR_SYNC_LINES_$(3)) "$(CSR_SYNC_EDIT_$(3))" && \
+  formal/mutant_copy.sh $(2)/emu_csr.sv $(1)/emu_csr_mutant.sv 2 \
+    "2s/^module emu_csr (/module emu_csr_mutant (/;s/^  emu_sync u_sync_req (/  emu_sync_mutant u_sync_req (/"
+
+csr-sync-source-1.1:
+	rm -rf $(FORMAL)/csr_sync/source-1.1 && mkdir -p $(FORMAL)/csr_sync/source-1.1 && cp -r rtl $(FORMAL)/csr_sync/source-1.1
+	patch -d $(FORMAL)/csr_sync/source-1.1 -p1 --no-backup-if-mismatch < eco/rtl.patch
+
+csr-sync-proof: $(addprefix csr-sync-,$(CSR_SYNC_RELEASES))
+
+csr-sync-1.1 csr-sync-fault-1.1: csr-sync-source-1.1
+
+$(addprefix csr-sync-,$(CSR_SYNC_RELEASES)): csr-sync-%:
+	$(call csr_sync_copy,$(FORMAL)/csr_sync/$*,$(CSR_SYNC_SOURCE_$*),no-reset)
+	cd $(FORMAL)/csr_sync/$* && $(SBY) -f csr_sync.sby
+	grep -q '^PASS' $(FORMAL)/csr_sync/$*/csr_sync/status
+	grep -q 'engine_0 (abc pdr) returned PASS' $(FORMAL)/csr_sync/$*/csr_sync/logfile.txt
+
+# The fault holds the synchronized request at 1, so the core answers
+# requests that were never made, which must show on the APB outputs.
+csr-sync-proof-fault: $(addprefix csr-sync-fault-,$(CSR_SYNC_RELEASES))
+
+$(addprefix csr-sync-fault-,$(CSR_SYNC_RELEASES)): csr-sync-fault-%:
+	$(call csr_sync_copy,$(FORMAL)/csr_sync/$*-fault,$(CSR_SYNC_SOURCE_$*),fault)
+	cd $(FORMAL)/csr_sync/$*-fault && { $(SBY) -f csr_sync.sby; test $$? = 2; }
+	grep -q '^FAIL' $(FORMAL)/csr_sync/$*-fault/csr_sync/status
+	grep -q 'counterexample trace: ' $(FORMAL)/csr_sync/$*-fault/csr_sync/logfile.txt
+	grep -q 'failed assertion csr_sync_miter\.p[a-z]*_equal at .* step ' $(FORMAL)/csr_sync/$*-fault/csr_sync/logfile.txt
