@@ -48,6 +48,11 @@ step top-bench-four-state make NUM_THREADS=4 bench-four-state
 step sru-proof make sru-proof
 step sru-proof-fault make sru-proof-fault
 
+# Mutants that the draws keep as equivalent are proved so, and each miter
+# must fail on a mutant that changes an output.
+step mutant-proofs make -j 4 xbar-read-proof csr-sync-proof
+step mutant-proof-faults make -j 4 xbar-read-proof-fault csr-sync-proof-fault
+
 # LAYOUT AT FULL SIZE
 step cluster-layout make NUM_THREADS="$THREADS" cluster-ci
 step top-layout make NUM_THREADS="$THREADS" top-ci
