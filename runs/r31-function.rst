@@ -99,13 +99,16 @@ B. An input read and a compare of 0x7FF never reach the SRU in one cycle
    RTL of the SRU.
 C. A read data register is seen on ``gr_data`` only in the cycle after it
    loads, selected by a reset return tag, so loading it every cycle or
-   keeping its pending bit through a reset changes no output. Proved by
-   miters of two crossbars, original and mutant, for every mutant named
-   (sby, outside the repository), each harness seen failing on a wrong
-   copy.
+   keeping its pending bit through a reset changes no output. ``make
+   xbar-read-proof`` proves it by miters of two crossbars, original and
+   mutant, for each of the three mutants in each of the five read data
+   registers, and ``make xbar-read-proof-fault`` shows the miter failing
+   on a register that loads only while nothing is pending.
 D. The CSR reads the synchronized request only once ``core_up`` is set, two
-   cycles after a core reset. Proved by a miter of two CSRs at 1.0 and 1.1
-   (sby, outside the repository).
+   cycles after a core reset. ``make csr-sync-proof`` proves it by a miter
+   of two CSRs at 1.0 and at 1.1, with both clocks and resets free, and
+   ``make csr-sync-proof-fault`` shows it failing with the request held at
+   1 (``tb/CHECKS.rst``, Mutant equivalence proofs).
 E. With no station selecting the SRU its write address is 0, and 0x7F8
    ignores writes, so ``sru_wr_en`` stuck at 1 changes nothing. Argued on
    the RTL only.
@@ -158,7 +161,8 @@ of lines and branches by the main bench alone), the default mutant draw
 (30 of 30 and 20 of 20) and the record passed, in 7.2, 17.0 and 18.5
 minutes. The cluster's release mutants and coverage count the cluster's
 own bench, as the bars require. ``make sru-proof`` came after these runs
-(commit 66563b6). It changes no bench or configuration that they read.
+(commit 66563b6), and the miter proofs of reasons C and D later still.
+Neither changes a bench or configuration that the runs read.
 
 Not run here: ``make signoff`` as a whole, the project's own checks (their
 inputs are unchanged), and the seeds 2 to 4 at the release bars, which
