@@ -361,6 +361,7 @@ proc emu_top_checks {} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set middle [expr {[$die xMin] + [$die xMax]}]
+  set equator [expr {[$die yMin] + [$die yMax]}]
   set width [um [$die dx]]
   set height [um [$die dy]]
   set aspect [expr {max($width, $height) / min($width, $height)}]
@@ -370,7 +371,12 @@ proc emu_top_checks {} {
   # Every macro turns its pin edge to the hub on the die's vertical centre
   # line. DEF writes R0, MX, MY, R180, R90 and MXR90 as N, FS, FN, S, W and
   # FW.
+  # A level's settings may give the SRAM turns by side and row (sram_turns),
+  # as the compact derivative does, whose south row faces the south edge.
   set orient [dict create u_cluster0 R0 u_cluster1 MX u_cluster2 MY u_cluster3 R180]
+  if {![info exists ::sram_turns]} {
+    set ::sram_turns {west,north MXR90 east,north R90 west,south MXR90 east,south R90}
+  }
   foreach kind {sram dout1 cluster pins} {
     set count($kind) 0
     set wrong($kind) {}
@@ -380,7 +386,8 @@ proc emu_top_checks {} {
     set west [expr {[$box xMin] + [$box xMax] < $middle}]
     switch [[$inst getMaster] getName] $::sram_cell {
       set kinds {sram dout1 dout1*}
-      set expected [expr {$west ? "MXR90" : "R90"}]
+      set row [expr {[$box yMin] + [$box yMax] < $equator ? "south" : "north"}]
+      set expected [dict get $::sram_turns [expr {$west ? "west" : "east"}],$row]
     } $::cluster_cell {
       set kinds {cluster pins *}
       set expected [expr {[dict exists $orient [$inst getName]] ? [dict get $orient [$inst getName]] : "none"}]
@@ -399,7 +406,8 @@ proc emu_top_checks {} {
     }
   }
   report sram_orient [expr {$count(sram) == 8 && [llength $wrong(sram)] == 0}] \
-    "$count(sram) SRAMs, [llength $wrong(sram)] turned wrong[sample $wrong(sram)]" "8, MXR90 west and R90 east"
+    "$count(sram) SRAMs, [llength $wrong(sram)] turned wrong[sample $wrong(sram)]" \
+    "8, [join [lmap {key turn} $::sram_turns {string cat $turn " " [string map {, " "} $key]}] {, }]"
   report sram_dout1 [expr {$count(sram) == 8 && [llength $wrong(dout1)] == 0}] \
     "[llength $wrong(dout1)] dout1 pins off the edge facing the hub[sample $wrong(dout1)]" "none"
   report cluster_orient [expr {$count(cluster) == 4 && [llength $wrong(cluster)] == 0}] \
