@@ -58,8 +58,8 @@ $(COMPACT)/emu_top/picture/stamp: $(COMPACT)/emu_top/global_route/stamp FORCE
 
 # EARLY SIGN-OFF
 # Sign-off's view of the trial's constraints and taps on its placed DEF.
-compact-early: $(COMPACT)/emu_top/place/stamp
-	signoff run signoff/emu_top_compact.toml -D build=$(BUILD) -D trial=$(COMPACT_TRIAL) -j $(NUM_THREADS) \
+compact-early: $(COMPACT)/emu_top/place/stamp derivative-synth
+	signoff run signoff/emu_top_compact.toml -D build=$(BUILD) -j $(NUM_THREADS) \
 	  --early $(COMPACT)/emu_top/place/emu_top.def --out $(COMPACT)/signoff-early
 
 # REFERENCE
@@ -76,3 +76,123 @@ $(BUILD)/compact/reference/emu_top/global_route/stamp: $(BUILD)/emu_top/place/st
 
 compact-trials: compact-reference
 	@$(foreach trial,$(COMPACT_TRIALS),$(MAKE) --no-print-directory COMPACT_TRIAL=$(trial) compact &&) true
+
+# THE DERIVATIVE
+# emu_top_compact runs every stage of the 1.x top's flow, from the flow
+# library and the 1.x top's level scripts, with the settings of
+# flow/emu_top_compact/derivative.tcl, in $(DERIVATIVE)/emu_top. As for the
+# ECO, $(DERIVATIVE) links the cluster's and the macros' folders, so that
+# the project's own checks run on the derivative with BUILD=$(DERIVATIVE).
+DERIVATIVE := $(BUILD)/derivative
+derivative_SCRIPTS := $(LAYOUT_COMMON) flow/emu_top_compact/setup.tcl flow/emu_top_compact/trial_c.tcl \
+  flow/emu_top_compact/trial_b.tcl flow/emu_top_compact/derivative.tcl \
+  $(filter-out $(addprefix flow/emu_top/,$(OWN)),$(wildcard flow/emu_top/*.tcl))
+derivative_env = $(call layout_env,top,$(1)) EMU_BUILD=$(DERIVATIVE)/emu_top \
+  EMU_SETTINGS='source flow/emu_top_compact/derivative.tcl'
+derivative_stage = $(DERIVATIVE)/emu_top/$(1)/stamp
+
+.PHONY: derivative derivative-synth derivative-floorplan derivative-place derivative-cts derivative-route derivative-final \
+  derivative-picture derivative-equivalence derivative-global-route derivative-global-route-picture
+derivative: derivative-final derivative-picture
+
+derivative-synth: $(call derivative_stage,synth)
+$(call derivative_stage,synth): $(ECO)/emu_top/synth/stamp FORCE
+	$(call run_stage,derivative synth,1.1,mkdir -p $(@D) && cp -r $(ECO)/emu_top/synth/emu_top.v $(ECO)/emu_top/synth/stages $(@D) && \
+	  ln -sfn ../emu_cluster $(DERIVATIVE)/emu_cluster && ln -sfn ../macros $(DERIVATIVE)/macros,$(ECO)/emu_top/synth/emu_top.v)
+
+derivative-floorplan: $(call derivative_stage,floorplan)
+$(call derivative_stage,floorplan): $(call derivative_stage,synth) $(top_NEEDS) FORCE
+	$(call run_stage,derivative floorplan,$(EMU_MODE),$(call derivative_env,floorplan) $(call layout,flow/lib/floorplan.tcl,$(@D)/floorplan.log),\
+	  $(derivative_SCRIPTS) $(floorplan_SCRIPTS) flow/emu_top_compact/floorplan.tcl $(top_SDC) $(top_MACRO_LEFS) $(DERIVATIVE)/emu_top/synth/emu_top.v)
+
+derivative-place: $(call derivative_stage,place)
+$(call derivative_stage,place): $(call derivative_stage,floorplan) FORCE
+	$(call run_stage,derivative place,$(EMU_MODE),$(call derivative_env,place) $(call layout,flow/lib/place.tcl,$(@D)/place.log),\
+	  $(derivative_SCRIPTS) $(place_SCRIPTS) $(top_SDC) $(DERIVATIVE)/emu_top/floorplan/emu_top.odb)
+
+derivative-cts: $(call derivative_stage,cts)
+$(call derivative_stage,cts): $(call derivative_stage,place) FORCE
+	$(call run_stage,derivative cts,$(EMU_MODE),$(call derivative_env,cts) $(call layout,flow/lib/cts.tcl,$(@D)/cts.log),\
+	  $(derivative_SCRIPTS) $(cts_SCRIPTS) flow/emu_top/clock.tcl $(top_SDC) $(DERIVATIVE)/emu_top/place/emu_top.odb)
+
+derivative-route: $(call derivative_stage,route)
+$(call derivative_stage,route): $(call derivative_stage,cts) FORCE
+	$(call run_stage,derivative route,$(EMU_MODE),$(call derivative_env,route) $(call layout,flow/lib/route.tcl,$(@D)/route.log),\
+	  $(derivative_SCRIPTS) $(route_SCRIPTS) $(top_SDC) $(DERIVATIVE)/emu_top/cts/emu_top.odb)
+
+derivative-final: $(call derivative_stage,final)
+$(call derivative_stage,final): $(call derivative_stage,route) $(top_GDS_NEEDS) FORCE
+	$(call run_stage,derivative final,$(EMU_MODE),$(call derivative_env,final) $(call layout,flow/lib/final.tcl,$(@D)/final.log) && \
+	  $(call gds,top,$(@D)),$(derivative_SCRIPTS) $(final_SCRIPTS) flow/gds.py flow/emu_top/eco.tcl $(top_SDC) $(top_MACRO_GDS) \
+	  $(DERIVATIVE)/emu_top/route/emu_top.odb)
+
+derivative-picture: $(call derivative_stage,picture)
+$(call derivative_stage,picture): $(call derivative_stage,final) FORCE
+	$(call run_stage,derivative picture,final,$(call picture,top,$(DERIVATIVE)/emu_top/final,$(@D)),flow/picture.py flow/stamp.sh \
+	  $(DERIVATIVE)/emu_top/final/emu_top.def)
+
+derivative-equivalence: $(call derivative_stage,equivalence)
+$(call derivative_stage,equivalence): $(call derivative_stage,final) FORCE
+	$(call run_stage,derivative equivalence,final,$(call equivalence,$(@D)/work,emu_top,$(DERIVATIVE)/emu_top/final/emu_top.v,\
+	  $(DERIVATIVE)/emu_top/synth/stages,$(abspath $(call liberty_at,top,$(SETUP_CORNER))),$(top_BLACKBOXES),$(top_CLOCKS),$(eco_RTL),\
+	  $(top_EQUIVALENCE)),$(COMMON) $(eco_RTL) $(call liberty_at,top,$(SETUP_CORNER)) $(DERIVATIVE)/emu_top/final/emu_top.v)
+
+# The trials' global route stage on the derivative's placement: hub cuts,
+# legs and congestion at the point where the trials were judged, with the
+# cluster's budget views. It reads the placement and changes nothing.
+derivative-global-route: $(call derivative_stage,global_route)
+$(call derivative_stage,global_route): $(call derivative_stage,place) FORCE
+	$(call run_stage,derivative global route,$(EMU_MODE),$(call derivative_env,global_route) \
+	  EMU_MACRO_LIBS="$(top_LAYOUT_MACRO_LIBS)" $(call layout,flow/emu_top_compact/global_route.tcl,$(@D)/global_route.log) && \
+	  { grep -h 'GRT-9010\|GRT-0096\|overflow' $(@D)/global_route.log > $(@D)/overflow.txt || true; },\
+	  $(derivative_SCRIPTS) flow/lib/macro_floorplan.tcl flow/emu_top_compact/global_route.tcl $(top_SDC) $(DERIVATIVE)/emu_top/place/emu_top.odb)
+
+derivative-global-route-picture: $(DERIVATIVE)/emu_top/global_route_picture/stamp
+$(DERIVATIVE)/emu_top/global_route_picture/stamp: $(call derivative_stage,global_route) FORCE
+	$(call run_stage,derivative global route picture,global_route,klayout -zz -r flow/picture.py \
+	  -rd design=$(DERIVATIVE)/emu_top/place/emu_top.def -rd congestion=$(DERIVATIVE)/emu_top/global_route/congestion.rpt \
+	  -rd out=$(@D)/emu_top_compact.png -rd lefs="$(filter-out %.tlef,$(GDS_LEFS))" -rd macro_lefs="$(top_MACRO_LEFS)" \
+	  -rd leave_out='$(PICTURE_LEAVE_OUT)' -rd clock_cells='$(PICTURE_CLOCK)' > $(@D)/picture.out 2>&1,flow/picture.py flow/stamp.sh \
+	  $(DERIVATIVE)/emu_top/place/emu_top.def $(DERIVATIVE)/emu_top/global_route/congestion.rpt)
+
+# HAND-OFF SET OF THE DERIVATIVE
+# Written and read back like the 1.1 top's, from the derivative's final
+# database, into $(HANDOFF)/emu_top_compact.
+HANDOFF_EXTRA := compact
+compact_NAME := emu_top
+compact_HANDOFF_NAME := emu_top_compact
+compact_SDC := $(top_SDC)
+compact_MACRO_LEFS := $(top_MACRO_LEFS)
+compact_MACRO_LIBS := $(top_MACRO_LIBS)
+compact_HANDOFF_FROM := $(DERIVATIVE)/emu_top
+compact_HANDOFF_SUPPLY = $(top_HANDOFF_SUPPLY)
+compact_HANDOFF_OBS = $(top_HANDOFF_OBS)
+compact_HANDOFF_CELLS = $(top_HANDOFF_CELLS)
+compact_HANDOFF_KNOWN = $(top_HANDOFF_KNOWN)
+compact_HANDOFF_LEFS = $(top_HANDOFF_LEFS)
+compact_HANDOFF_LIBS = $(top_HANDOFF_LIBS)
+compact_HANDOFF_NEEDS = $(top_HANDOFF_NEEDS)
+
+# OWN CHECKS OF THE DERIVATIVE
+# As for release 1.1, each check runs in a make of its own with
+# BUILD=$(DERIVATIVE) on the final database, with the derivative's settings
+# (the SRAM turns of its south row), its hand-off views for flat timing
+# and the patched sources for the four-state checks.
+DERIVATIVE_CHECKS := top-scan-shift top-check-floorplan flat-timing clock-tree-check xcheck-netlist
+derivative_check_settings = BUILD=$(DERIVATIVE) CHECK_STAGE=final TOP_VIEWS=$(HANDOFF)/emu_top_compact/emu_top_CORNER.lib \
+  EMU_SETTINGS='source flow/emu_top_compact/derivative.tcl' XCHECK_RTL="$(eco_RTL)" \
+  XCHECK_BENCH="$(addprefix $(ECO_SRC)/,$(XCHECK_BENCH))"
+
+.PHONY: derivative-checks $(DERIVATIVE_CHECKS:%=derivative-%)
+$(DERIVATIVE_CHECKS:%=derivative-%): derivative-%:
+	@$(MAKE) --no-print-directory $(derivative_check_settings) $*
+
+derivative-checks:
+	@failed=; \
+	for check in $(DERIVATIVE_CHECKS:%=derivative-%); do \
+	  echo "=== $$check"; \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check: FAILED"; failed="$$failed $$check"; }; \
+	done; \
+	[ -z "$$failed" ] || echo "failed:$$failed"; \
+	echo "derivative-checks: $$(( $(words $(DERIVATIVE_CHECKS)) - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
+	[ -z "$$failed" ]

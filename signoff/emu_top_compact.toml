@@ -1,24 +1,18 @@
-include = "signoff/emu_top.limits.toml"
+include = "signoff/emu_top_compact.limits.toml"
 name = "emu_top_compact"
 design = "$build/eco/src/designs/emu_top.json"
 patience = 4
 
 [vars]
 build = "build"   # another build folder: -D build=FOLDER
-trial = "c"       # the trial of the outline: -D trial=NAME
 
-# The derivative is planned and tried, not yet built: the files are those
-# of the trial, whose placed DEF early sign-off reads. Until the
-# derivative's own limits are set it is held to the 1.x top's.
+# The derivative is built in $build/derivative (make derivative). Early
+# sign-off of the outline's trials reads the same netlist with a trial's
+# placed DEF (make compact-early).
 [files]
-synth = "$build/compact/$trial/emu_top/synth/emu_top.v"
-def = "$build/compact/$trial/emu_top/place/emu_top.def"
-
-# OUTLINE
-# From the plan's outline of the derivative (trial c of the compact note).
-[[goal]]
-figure = "die_area_um2"
-max = 6028200
+synth = "$build/derivative/emu_top/synth/emu_top.v"
+def = "$build/derivative/emu_top/final/emu_top.def"
+gds = "$build/derivative/emu_top/final/emu_top.gds"
 
 [[mode]]
 name = "func"

@@ -225,3 +225,295 @@ puts $summary [format "cluster_band_um %.2f %.2f" $band_bottom $band_top]
 puts $summary [format "north_row_bottom_um %.2f" $north_row_bottom]
 puts $summary [format "south_row_bottom_um %.2f" $south_row_bottom]
 close $summary
+
+# BAND BOUNDS
+# With band_bounds set, every cell that the plan's cut table puts on one
+# side of the line between the two cluster rows is held there (review row
+# C-1). Found by query, for each cluster: its return multiplexer, the
+# fan-in of its gr_data pins with the five return tag registers that start
+# it (the read data registers at the SRAMs and the SRU stay free); its
+# stations, the fan-out of its request pins up to and including the first
+# registers, with the return tags' first stage. For each bank: its
+# multiplexers, the logic in the fan-in of its two SRAMs' inputs back to the
+# stations. A cell in the cones of two of these stays free.
+#
+# The layout tool's placer keeps every other cell out of a region, so the
+# regions are small. Each cluster's stations lie in a strip of
+# station_fence_width along its edge, as tall as the span of its request
+# and read data pins. The return multiplexers of the clusters on one side
+# and the multiplexers of the banks on that side share a box in the middle
+# of the hub, mux_fence_width wide and mux_fence_height tall, beside the
+# band's middle line. A bus that crosses the line then crosses it once, in
+# the hub's middle: a read data bit reaches both return multiplexers of the
+# far side, and a station's write data both multiplexers of the far side's
+# banks, with one wire across. Tried first and dropped (doc/compact.rst,
+# Band bounds): the halves of the hub as regions, which left the hub's
+# middle to 1,196 cells and pushed the rest to its ends (11,516 overflowed
+# gcell edges); and the return multiplexers in the stations' strips and the
+# banks' multiplexers in the west and east halves, where each crossing bus
+# forked above the line to reach both edges of the hub (band cut 1,356
+# tracks for 916 crossing signals).
+
+# The cells reached from NETS through logic, back to their drivers or on
+# to their loads, up to and including the first registers and blocks, and
+# no more than LEVELS cells deep if LEVELS is not 0.
+proc logic_cone {nets direction {levels 0}} {
+  set found [dict create]
+  set seen [dict create]
+  set depth 0
+  while {[llength $nets] > 0 && ($levels == 0 || $depth < $levels)} {
+    set next {}
+    foreach net $nets {
+      if {$net eq "NULL" || [dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach iterm [$net getITerms] {
+        if {$direction eq "back" ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        dict set found [$inst getName] 1
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        foreach other [$inst getITerms] {
+          if {$direction eq "back" ? [$other isInputSignal] : [$other isOutputSignal]} {
+            lappend next [$other getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+    incr depth
+  }
+  return [dict keys $found]
+}
+
+proc pin_nets {inst pattern direction} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match $pattern [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"
+        && ($direction eq "input" ? [$iterm isInputSignal] : [$iterm isOutputSignal])} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  return $nets
+}
+
+proc is_register {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  return [expr {$inst ne "NULL" && [[$inst getMaster] isSequential]}]
+}
+
+proc return_multiplexer_cells {index} {
+  set cells {}
+  set cluster [[ord::get_db_block] findInst u_cluster$index]
+  foreach name [logic_cone [pin_nets $cluster gr_data* input] back] {
+    if {$name ne "u_cluster$index" && (![is_register $name] || [string match *return_tag_6* $name])} {
+      lappend cells $name
+    }
+  }
+  if {[llength [lsearch -all -inline $cells *return_tag_6*]] != 5} {
+    stage_error "u_cluster$index: expected 5 return tag registers ahead of gr_data"
+  }
+  return $cells
+}
+
+proc station_cells {index tags} {
+  set cluster u_cluster$index
+  set tag_inputs {}
+  foreach name $tags {
+    foreach iterm [[[ord::get_db_block] findInst $name] getITerms] {
+      if {[$iterm isInputSignal] && ![$iterm isClocked] && [$iterm getNet] ne "NULL"} {
+        lappend tag_inputs [$iterm getNet]
+      }
+    }
+  }
+  set cells [dict create]
+  foreach name [logic_cone $tag_inputs back 1] {
+    if {[lsearch -exact $tags $name] < 0} {
+      dict set cells $name 1
+    }
+  }
+  set requests [concat [pin_nets [[ord::get_db_block] findInst $cluster] gr_req* output] \
+    [pin_nets [[ord::get_db_block] findInst $cluster] gw_* output]]
+  if {[llength $requests] == 0} {
+    stage_error "$cluster: no request pins"
+  }
+  foreach name [logic_cone $requests forward] {
+    if {$name ne $cluster} {
+      dict set cells $name 1
+    }
+  }
+  return [dict keys $cells]
+}
+
+proc bank_multiplexer_cells {srams bank} {
+  set nets {}
+  foreach half {lo hi} {
+    set sram [dict get $srams $bank,$half]
+    foreach iterm [$sram getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && ![string match clk* [[$iterm getMTerm] getName]]} {
+        lappend nets [$iterm getNet]
+      }
+    }
+  }
+  set cells {}
+  foreach name [logic_cone $nets back] {
+    set master [[[ord::get_db_block] findInst $name] getMaster]
+    if {![$master isSequential] && ![$master isBlock]} {
+      lappend cells $name
+    }
+  }
+  return $cells
+}
+
+# The span of a cluster's request and read data pins, in um.
+proc station_pin_span {inst} {
+  set low 1e12
+  set high -1e12
+  foreach iterm [$inst getITerms] {
+    if {[regexp {^(gr_|gw_)} [[$iterm getMTerm] getName]]} {
+      set box [$iterm getBBox]
+      set low [expr {min($low, [$box yMin])}]
+      set high [expr {max($high, [$box yMax])}]
+    }
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($low) / $dbu}] [expr {double($high) / $dbu}]]
+}
+
+proc make_region {name left bottom right top cells owner} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region [expr {round($left * $dbu)}] [expr {round($bottom * $dbu)}] \
+    [expr {round($right * $dbu)}] [expr {round($top * $dbu)}]
+  set group [odb::dbGroup_create $region $name]
+  foreach cell $cells {
+    if {[llength [dict get $owner $cell]] == 1} {
+      $group addInst [$block findInst $cell]
+    }
+  }
+  return [format "%s region x %.2f to %.2f, y %.2f to %.2f, %d cells" $name $left $right $bottom $top \
+    [llength [$group getInsts]]]
+}
+
+if {[info exists band_bounds] && $band_bounds} {
+  set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+  set bounds [open $stage_dir/band_bounds.txt w]
+  set owner [dict create]
+  dict for {index inst} $clusters {
+    set set_of(return$index) [return_multiplexer_cells $index]
+    set set_of(stations$index) [station_cells $index [lsearch -all -inline $set_of(return$index) *return_tag_6*]]
+  }
+  foreach bank {0 1 2 3} {
+    set set_of(bank$bank) [bank_multiplexer_cells $srams $bank]
+  }
+  foreach key [lsort [array names set_of]] {
+    foreach name $set_of($key) {
+      dict lappend owner $name $key
+    }
+    puts $bounds [format "%s: %d cells, %d of them registers" $key [llength $set_of($key)] \
+      [llength [lmap name $set_of($key) {if {[is_register $name]} {set name} else continue}]]]
+  }
+  set shared 0
+  dict for {name owners} $owner {
+    if {[llength $owners] > 1} {
+      incr shared
+    }
+  }
+  puts $bounds "in two or more of these, left free: $shared cells"
+  set listing [open $stage_dir/band_members.txt w]
+  foreach key [lsort [array names set_of]] {
+    foreach name $set_of($key) {
+      puts $listing [list $key $name]
+    }
+  }
+  close $listing
+
+  set lines {}
+  dict for {index inst} $clusters {
+    if {!$fence_stations} {
+      break
+    }
+    lassign [station_pin_span $inst] bottom top
+    if {($index % 2 == 0) != ($bottom >= $band_middle) || ($index % 2 == 0) != ($top >= $band_middle)} {
+      stage_error "u_cluster$index: request and read data pins at y $bottom to $top straddle the band's middle"
+    }
+    set box [$inst getBBox]
+    if {$index < 2} {
+      set left [microns [$box xMax]]
+      set right [expr {$left + $station_fence_width}]
+    } else {
+      set right [microns [$box xMin]]
+      set left [expr {$right - $station_fence_width}]
+    }
+    lappend lines [make_region stations_$index $left $bottom $right $top $set_of(stations$index) $owner]
+  }
+  set hub_middle [expr {($core_left + $cluster_width + $core_right - $cluster_width) / 2.0}]
+  if {$return_layout eq "core"} {
+    set left [expr {$hub_middle - $mux_fence_width / 2.0}]
+    set right [expr {$hub_middle + $mux_fence_width / 2.0}]
+    set bottom [expr {$band_middle - $mux_fence_height / 2.0}]
+    set top [expr {$band_middle + $mux_fence_height / 2.0}]
+    set core_cells {}
+    foreach key [array names set_of] {
+      if {[string match return* $key] || [string match bank* $key]} {
+        set core_cells [concat $core_cells $set_of($key)]
+      }
+    }
+    foreach name $core_cells {
+      dict set owner $name core
+    }
+    lappend lines [make_region crossbar $left $bottom $right $top $core_cells $owner]
+  }
+  dict for {index inst} $clusters {
+    if {$return_layout eq "core"} {
+      break
+    }
+    if {$return_layout eq "column"} {
+      set left [expr {$hub_middle - $mux_fence_width / 2.0}]
+      set right [expr {$hub_middle + $mux_fence_width / 2.0}]
+      set step [expr {$index < 2 ? 1 : 0}]
+    } else {
+      set left [expr {$index < 2 ? $hub_middle - $mux_fence_width / 2.0 : $hub_middle}]
+      set right [expr {$left + $mux_fence_width / 2.0}]
+      set step 0
+    }
+    if {$index % 2 == 0} {
+      set bottom [expr {$band_middle + $mux_fence_gap + $step * $mux_fence_height}]
+      set top [expr {$bottom + $mux_fence_height}]
+    } else {
+      set top [expr {$band_middle - $mux_fence_gap - $step * $mux_fence_height}]
+      set bottom [expr {$top - $mux_fence_height}]
+    }
+    lappend lines [make_region return_$index $left $bottom $right $top $set_of(return$index) $owner]
+  }
+  if {$fence_issue_inputs} {
+    set ports {}
+    foreach bterm [$block getBTerms] {
+      if {[string match seq_op_bundle* [$bterm getName]]} {
+        lappend ports [$bterm getNet]
+      }
+    }
+    set input_cells [lmap name [logic_cone $ports forward] {
+      if {[dict exists $owner $name]} continue else {set name}
+    }]
+    foreach name $input_cells {
+      dict set owner $name issue
+    }
+    set left [expr {$hub_middle - $issue_fence_width / 2.0}]
+    set right [expr {$hub_middle + $issue_fence_width / 2.0}]
+    set top [expr {$band_top + $issue_fence_above}]
+    set bottom [expr {$top - $issue_fence_height}]
+    lappend lines [make_region issue_inputs $left $bottom $right $top $input_cells $owner]
+  }
+  foreach line $lines {
+    puts $bounds $line
+    puts "Floorplan: $line"
+  }
+  close $bounds
+}
