@@ -40,7 +40,7 @@ top_HANDOFF_NEEDS := $(HANDOFF)/emu_cluster/check/stamp
 cluster_HANDOFF_FROM := $(BUILD)/emu_cluster
 top_HANDOFF_FROM := $(ECO)/emu_top
 
-handoff_folder = $(HANDOFF)/$($(1)_NAME)
+handoff_folder = $(HANDOFF)/$(or $($(1)_HANDOFF_NAME),$($(1)_NAME))
 # The views are written with the macro views that sign-off reads, not the
 # budget views of the layout stages. EMU_BUILD is set again only for a level
 # written from another folder, so that the cluster's commands, which its
@@ -52,19 +52,23 @@ handoff_inputs = $(handoff_SCRIPTS) $(call level_files,$($(1)_NAME),final) $($(1
 at_corners = $(foreach corner,$(CORNERS),$(subst CORNER,$(corner),$(1)))
 handoff_views = $(call handoff_folder,$(1))/$($(1)_NAME)
 
-.PHONY: handoff handoff-faults $(foreach level,$(LEVELS),$(level)-handoff $(foreach view,$(HANDOFF_VIEWS),$(level)-handoff-$(view)))
-handoff: $(LEVELS:%=%-handoff)
+.PHONY: handoff handoff-faults $(foreach level,$(LEVELS) $(HANDOFF_EXTRA),$(level)-handoff $(foreach view,$(HANDOFF_VIEWS),$(level)-handoff-$(view)))
+handoff: $(LEVELS:%=%-handoff) $(HANDOFF_EXTRA:%=%-handoff)
 all: handoff
 
 # TOP TIMING VIEWS AND ABSTRACT
 # One session a corner, from the constraints in view mode, with the
 # cluster's view of the same corner. The abstract blocks every layer that
 # the top uses.
-$(HANDOFF)/emu_top/liberty/stamp: $(top_HANDOFF_FROM)/final/stamp FORCE
-	$(call run_stage,emu_top hand-off liberty,view,$(foreach corner,$(CORNERS),EMU_HANDOFF_VIEW=$(corner) EMU_MODE=view $(call handoff_env,top) $(call layout,flow/lib/handoff.tcl,$(@D)/$(corner).log) &&) true,$(call handoff_inputs,top) $(top_SDC) $(call at_corners,$(top_MACRO_LIBS)))
+define top_view_rules
+$(call handoff_folder,$(1))/liberty/stamp: $($(1)_HANDOFF_FROM)/final/stamp FORCE
+	$$(call run_stage,$(or $($(1)_HANDOFF_NAME),$($(1)_NAME)) hand-off liberty,view,$$(foreach corner,$(CORNERS),EMU_HANDOFF_VIEW=$$(corner) EMU_MODE=view $$(call handoff_env,$(1)) $$(call layout,flow/lib/handoff.tcl,$$(@D)/$$(corner).log) &&) true,$$(call handoff_inputs,$(1)) $$($(1)_SDC) $$(call at_corners,$$($(1)_MACRO_LIBS)))
 
-$(HANDOFF)/emu_top/abstract/stamp: $(top_HANDOFF_FROM)/final/stamp FORCE
-	$(call run_stage,emu_top hand-off abstract,abstract,EMU_HANDOFF_VIEW=abstract $(call handoff_env,top) $(call layout,flow/lib/handoff.tcl,$(@D)/abstract.log),$(call handoff_inputs,top))
+$(call handoff_folder,$(1))/abstract/stamp: $($(1)_HANDOFF_FROM)/final/stamp FORCE
+	$$(call run_stage,$(or $($(1)_HANDOFF_NAME),$($(1)_NAME)) hand-off abstract,abstract,EMU_HANDOFF_VIEW=abstract $$(call handoff_env,$(1)) $$(call layout,flow/lib/handoff.tcl,$$(@D)/abstract.log),$$(call handoff_inputs,$(1)))
+endef
+
+$(foreach level,top $(HANDOFF_EXTRA),$(eval $(call top_view_rules,$(level))))
 
 # CLUSTER TIMING VIEWS AND ABSTRACT
 # Those of the views target, which the top was laid out with. They are
@@ -120,7 +124,7 @@ handoff_check_inputs = $(call handoff_views,$(1)).gds $(call handoff_views,$(1))
   $(call at_corners,$(call handoff_views,$(1))_CORNER.lib $(call handoff_views,$(1))_CORNER.spef $($(1)_HANDOFF_LIBS)) \
   $(foreach mode,$(HANDOFF_MODES),$(call handoff_views,$(1))_$(mode).sdc) $($(1)_SDC) $($(1)_HANDOFF_LEFS)
 
-$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+$(foreach level,$(LEVELS) $(HANDOFF_EXTRA),$(eval $(call handoff_rules,$(level))))
 
 # FAULTS
 # Each fault spoils one view of the cluster's set in a folder of its own,
