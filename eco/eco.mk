@@ -69,10 +69,12 @@ $(ECO_CHECKS:%=eco-%): eco-%:
 	@$(MAKE) --no-print-directory $(eco_check_settings) $*
 
 # The copied tb/files.f still names rtl/ and tb/, so the bench reads a list
-# with the copy's paths.
-eco-bench-four-state: $(ECO_SRC)/files.f
-$(ECO_SRC)/files.f: $(ECO_SRC)/tb/files.f
-	sed 's#^\(rtl\|tb\)/#$(ECO_SRC)/\1/#' $< > $@
+# with the copy's paths. The copies are renewed first, because these checks
+# would otherwise run a bench or RTL edited since the last eco-src as it was
+# then.
+eco-bench-four-state eco-xcheck eco-xcheck-netlist: $(ECO_SRC)/files.f
+$(ECO_SRC)/files.f: $(ECO_SRC)/stamp
+	sed 's#^\(rtl\|tb\)/#$(ECO_SRC)/\1/#' $(ECO_SRC)/tb/files.f > $@
 
 eco-checks:
 	@failed=; \
