@@ -41,6 +41,8 @@ step top-function signoff run signoff/emu_top.toml -j "$THREADS" \
     --only lock,design,bench,mutants,coverage --out "$LOG_DIR/signoff-top-function"
 
 step top-bench-four-state make NUM_THREADS=4 bench-four-state
+step cluster-bench-four-state make NUM_THREADS=4 cluster-bench-four-state
+step cluster-bench-four-state-fault make NUM_THREADS=4 cluster-bench-four-state-faults
 
 # PROOFS
 # The SRU's shift_two branch, excluded from coverage, is proved out of

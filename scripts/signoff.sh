@@ -42,8 +42,8 @@ step signoff-top signoff run signoff/emu_top.toml -D build="$BUILD" -j "$THREADS
 # OWN CHECKS
 # The hand-off set holds the top's views of release 1.1, so flat timing of
 # the 1.0 top compares only the cluster's views.
-for target in bench-four-state cluster-check-floorplan top-check-floorplan \
-        cluster-scan-shift top-scan-shift xcheck xcheck-netlist \
+for target in bench-four-state cluster-bench-four-state cluster-check-floorplan \
+        top-check-floorplan cluster-scan-shift top-scan-shift xcheck xcheck-netlist \
         clock-tree-check bus-plan-check; do
     step "$target" make BUILD="$BUILD" NUM_THREADS="$THREADS" "$target"
 done
