@@ -9,6 +9,7 @@ COMPACT_TRIAL ?= c
 COMPACT_TRIALS := a b c d
 COMPACT = $(BUILD)/compact/$(COMPACT_TRIAL)
 compact_SCRIPTS := $(LAYOUT_COMMON) flow/emu_top_compact/setup.tcl flow/emu_top_compact/trial_$(COMPACT_TRIAL).tcl \
+  flow/emu_top_compact/trial_b.tcl flow/emu_top_compact/trial_c.tcl flow/emu_top_compact/derivative.tcl \
   $(filter-out $(addprefix flow/emu_top/,$(OWN)),$(wildcard flow/emu_top/*.tcl))
 # As in the 1.x flow, the global route is timed with the cluster's budget
 # views, so that each leg into a cluster is held to its share of the cycle.
@@ -16,7 +17,8 @@ compact_env = EMU_LEVEL=emu_top EMU_STAGE=$(1) EMU_BUILD=$(COMPACT)/emu_top EMU_
   EMU_MACRO_LEFS="$(top_MACRO_LEFS)" EMU_MACRO_LIBS="$(if $(filter global_route,$(1)),$(top_LAYOUT_MACRO_LIBS),$(top_MACRO_LIBS))" \
   EMU_SETTINGS='source flow/emu_top_compact/trial_$(COMPACT_TRIAL).tcl'
 
-.PHONY: compact compact-synth compact-floorplan compact-place compact-global-route compact-picture compact-early compact-reference compact-trials
+.PHONY: compact compact-synth compact-floorplan compact-place compact-global-route compact-picture compact-early compact-reference compact-trials \
+  compact-bound-trials
 compact: compact-global-route compact-picture
 
 # The netlist is that of the ECO's synthesis, from the same script and the
@@ -77,6 +79,14 @@ $(BUILD)/compact/reference/emu_top/global_route/stamp: $(BUILD)/emu_top/place/st
 compact-trials: compact-reference
 	@$(foreach trial,$(COMPACT_TRIALS),$(MAKE) --no-print-directory COMPACT_TRIAL=$(trial) compact &&) true
 
+# BAND BOUND TRIALS
+# The derivative's placement with each cluster's stations and return
+# multiplexer held by regions (review row C-1), judged at global route like
+# the outline's trials.
+COMPACT_BOUND_TRIALS := column quadrants core
+compact-bound-trials:
+	@$(foreach trial,$(COMPACT_BOUND_TRIALS),$(MAKE) --no-print-directory COMPACT_TRIAL=$(trial) compact &&) true
+
 # THE DERIVATIVE
 # emu_top_compact runs every stage of the 1.x top's flow, from the flow
 # library and the 1.x top's level scripts, with the settings of
@@ -92,7 +102,7 @@ derivative_env = $(call layout_env,top,$(1)) EMU_BUILD=$(DERIVATIVE)/emu_top \
 derivative_stage = $(DERIVATIVE)/emu_top/$(1)/stamp
 
 .PHONY: derivative derivative-synth derivative-floorplan derivative-place derivative-cts derivative-route derivative-final \
-  derivative-picture derivative-equivalence derivative-global-route derivative-global-route-picture
+  derivative-picture derivative-equivalence derivative-global-route derivative-global-route-picture derivative-cut-fault
 derivative: derivative-final derivative-picture
 
 derivative-synth: $(call derivative_stage,synth)
@@ -139,12 +149,16 @@ $(call derivative_stage,equivalence): $(call derivative_stage,final) FORCE
 
 # The trials' global route stage on the derivative's placement: hub cuts,
 # legs and congestion at the point where the trials were judged, with the
-# cluster's budget views. It reads the placement and changes nothing.
+# cluster's budget views. It reads the placement and changes nothing, and
+# fails where a cut takes more tracks than its through share (review row
+# C-1), since the plan's hub widths rest on those shares.
+cut_within_share = awk '/^cut_/ && $$2 != "none" { print; if ($$2 + 0 > $$NF + 0) { print "over its share: " $$1; bad = 1 } }   END { exit bad }' $(1)
 derivative-global-route: $(call derivative_stage,global_route)
 $(call derivative_stage,global_route): $(call derivative_stage,place) FORCE
 	$(call run_stage,derivative global route,$(EMU_MODE),$(call derivative_env,global_route) \
 	  EMU_MACRO_LIBS="$(top_LAYOUT_MACRO_LIBS)" $(call layout,flow/emu_top_compact/global_route.tcl,$(@D)/global_route.log) && \
-	  { grep -h 'GRT-9010\|GRT-0096\|overflow' $(@D)/global_route.log > $(@D)/overflow.txt || true; },\
+	  { grep -h 'GRT-9010\|GRT-0096\|overflow' $(@D)/global_route.log > $(@D)/overflow.txt || true; } && \
+	  $(call cut_within_share,$(@D)/global_route.summary),\
 	  $(derivative_SCRIPTS) flow/lib/macro_floorplan.tcl flow/emu_top_compact/global_route.tcl $(top_SDC) $(DERIVATIVE)/emu_top/place/emu_top.odb)
 
 derivative-global-route-picture: $(DERIVATIVE)/emu_top/global_route_picture/stamp
@@ -196,3 +210,13 @@ derivative-checks:
 	[ -z "$$failed" ] || echo "failed:$$failed"; \
 	echo "derivative-checks: $$(( $(words $(DERIVATIVE_CHECKS)) - $$(echo $$failed | wc -w) )) passed, $$(echo $$failed | wc -w) failed"; \
 	[ -z "$$failed" ]
+
+# The cut check must fail on the global route of the column bound trial,
+# whose band takes 977 tracks against its share of 934 (run R34).
+derivative-cut-fault:
+	@$(MAKE) --no-print-directory COMPACT_TRIAL=column compact-global-route
+	@if output=$$($(call cut_within_share,$(BUILD)/compact/column/emu_top/global_route/global_route.summary)); then \
+	  echo "$$output"; echo "cut check: passed on the column trial"; exit 1; \
+	fi; \
+	echo "$$output"; echo "$$output" | grep -q '^over its share: cut_cluster_band$$' || { echo "cut check: failed for another reason"; exit 1; }; \
+	echo "cut check: failed on the column trial, as it must"
