@@ -220,7 +220,7 @@ ci:
 	bash scripts/ci.sh
 
 clean:
-	rm -rf $(BUILD)/emu_cluster $(BUILD)/emu_top $(MACROS) $(HANDOFF) $(ECO) $(BUILD)/compact
+	rm -rf $(BUILD)/emu_cluster $(BUILD)/emu_top $(MACROS) $(HANDOFF) $(ECO) $(BUILD)/compact $(BUILD)/derivative
 
 FORCE:
 

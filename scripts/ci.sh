@@ -73,6 +73,15 @@ step eco-function signoff run signoff/emu_top_eco.toml -j "$THREADS" \
 step compact-trials make NUM_THREADS="$THREADS" compact-trials
 step compact-early make NUM_THREADS="$THREADS" COMPACT_TRIAL=c compact-early
 
+# The derivative of release 2.0 through its final stage, with the band's
+# cut held to its share at global route, the cut check's fault, and early
+# sign-off on its placed DEF.
+step derivative-layout make NUM_THREADS="$THREADS" derivative-final
+step derivative-cut make NUM_THREADS="$THREADS" derivative-global-route
+step derivative-cut-fault make NUM_THREADS="$THREADS" derivative-cut-fault
+step derivative-early signoff run signoff/emu_top_compact.toml -j "$THREADS" \
+    --early build/derivative/emu_top/place/emu_top.def --out "$LOG_DIR/signoff-derivative-early"
+
 # FLOW SLACK
 # Negative slack at the last stage of the flow fails unless signoff/pending
 # lists the level's slack as open. The ECO'd top is listed as emu_top_eco.
@@ -97,6 +106,7 @@ flow_slack() {
 step cluster-slack flow_slack emu_cluster "$(make -s print-cluster-ci-stage)"
 step top-slack flow_slack emu_top "$(make -s print-top-ci-stage)"
 step eco-slack flow_slack emu_top_eco final build/eco/emu_top
+step derivative-slack flow_slack emu_top_compact final build/derivative/emu_top
 
 # EARLY SIGN-OFF ON THE PLACED DATABASES
 step cluster-early signoff run signoff/emu_cluster.toml -j "$THREADS" \
@@ -112,6 +122,12 @@ step top-floorplan make top-check-floorplan
 step cluster-equivalence make cluster-equivalence
 step top-equivalence make top-equivalence
 step eco-equivalence make eco-equivalence
+step derivative-equivalence make derivative-equivalence
+
+# OWN CHECKS OF THE DERIVATIVE
+step derivative-floorplan make NUM_THREADS=4 derivative-top-check-floorplan
+step derivative-scan-shift make NUM_THREADS=4 derivative-top-scan-shift
+step derivative-clock-tree make NUM_THREADS=4 derivative-clock-tree-check
 
 echo
 if ((failed)); then

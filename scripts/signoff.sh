@@ -1,8 +1,8 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS, runs the sign-off command on each and then
 # the project's own checks, and does the same for the ECO'd top of release
-# 1.1, keeping on after a failure so that every result is seen. Called by
-# make signoff.
+# 1.1 and the compact derivative of release 2.0, keeping on after a failure
+# so that every result is seen. Called by make signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -61,6 +61,13 @@ for target in eco-bench-four-state eco-top-check-floorplan eco-top-scan-shift \
         eco-bus-plan-check; do
     step "$target" make BUILD="$BUILD" NUM_THREADS="$THREADS" "$target"
 done
+
+# RELEASE 2.0
+# The compact derivative, built by the layout step with its hand-off set.
+step signoff-compact signoff run signoff/emu_top_compact.toml -D build="$BUILD" -j "$THREADS" \
+    --out "$BUILD/signoff/emu_top_compact"
+step derivative-equivalence make BUILD="$BUILD" NUM_THREADS="$THREADS" derivative-equivalence
+step derivative-checks make BUILD="$BUILD" NUM_THREADS="$THREADS" derivative-checks
 
 echo
 if ((failed)); then
