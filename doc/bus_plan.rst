@@ -432,3 +432,6 @@ check fails on them::
     farthest 312 um (...), expected none
   added-station: FAIL dispatch3/stations: 1 between the ends, expected 0
   bus plan faults: 0 missed
+
+The compact derivative is held to a plan of its own by the same check, with
+its own cuts and outlines (Bus plan of the compact derivative).

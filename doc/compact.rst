@@ -361,7 +361,8 @@ The goal on ``die_area_um2`` in ``signoff/emu_top_compact.toml`` is set from
 this area. The clock tree, detailed routing and sign-off belong to the
 building of the derivative. So does a bus plan of its own: the tables and
 hub share of the 1.x bus plan describe the 1.x top and do not apply to the
-derivative's band and bank rows. The band's cut depends on where placement
+derivative's band and bank rows (Bus plan of the compact derivative,
+``doc/compact_bus_plan.rst``). The band's cut depends on where placement
 puts the stations and return multiplexers (891 to 987 tracks at the same
 hub in trials a to c), so detailed routing must confirm trial c's margin
 of 9 tracks, or the stations be held to their clusters' halves of the band.

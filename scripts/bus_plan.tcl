@@ -97,12 +97,22 @@ proc read_plan {path} {
       }
       {Read pins} {
         foreach row [lrange $table 1 end] {
-          lappend stray [lindex $row 0] [lindex $row 1]
+          lappend stray [lindex $row 0] [lindex $row 1] [lindex $row 2]
         }
       }
     }
   }
   return [list $plan $limits $stray]
+}
+
+# A list of instance patterns such as "u_bank0.*, u_bank2.*".
+proc matches_any {patterns name} {
+  foreach pattern [split $patterns ,] {
+    if {[string match [string trim $pattern] $name]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Pin lists such as "csb1, addr1[6:2]" become single bits.
@@ -161,10 +171,10 @@ proc distance {first second} {
   return [um [expr {abs($x0 - $x1) + abs($y0 - $y1)}]]
 }
 
-proc in_cluster {inst} {
+proc in_outline {inst} {
   set box [$inst getBBox]
-  foreach cluster $::cluster_boxes {
-    lassign $cluster x0 y0 x1 y1
+  foreach outline $::outline_boxes {
+    lassign $outline x0 y0 x1 y1
     if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
       return 1
     }
@@ -469,7 +479,7 @@ proc wire_of {net} {
 # MEASURE
 # Each bus is traced and measured: its bits, the start and end of its
 # longest bit, its layers, stations, repeaters and the cells that lie in a
-# cluster.
+# macro outline that no bus may cross.
 proc measure_bus {definition} {
   lassign $definition kind objects first second
   set ::bus_nets [dict create]
@@ -557,8 +567,8 @@ proc measure_bus {definition} {
     lappend layers {*}$net_layers
     foreach segment $segments {
       lassign $segment layer x0 y0 x1 y1
-      foreach cluster $::cluster_cores {
-        lassign $cluster cx0 cy0 cx1 cy1
+      foreach core $::outline_cores {
+        lassign $core cx0 cy0 cx1 cy1
         if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
           incr crossing
         }
@@ -576,7 +586,7 @@ proc measure_bus {definition} {
     if {[is_repeater $inst]} {
       incr repeaters
     }
-    if {[in_cluster $inst]} {
+    if {[in_outline $inst]} {
       lappend inside [plain [$inst getName]]
     }
   }
@@ -586,32 +596,47 @@ proc measure_bus {definition} {
 }
 
 # HUB CUT
+proc flanking_boxes {patterns} {
+  set boxes {}
+  foreach inst [concat [dict values $::srams] $::clusters] {
+    if {[matches_any $patterns [plain [$inst getName]]]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  if {[llength $boxes] == 0} {
+    error "no macro matches $patterns"
+  }
+  return $boxes
+}
+
 # Horizontal cuts across the hub, one every micron over the height of the
-# bank rows, count the wire segments on the vertical layers that cross
-# them. The hub runs between the inner macros. Returns the cut at which
-# the buses of the plan take most tracks, with their crossings by layer and
-# by bus, and the cut at which all nets take most.
-proc hub_cut {owners} {
+# macros that flank it, count the wire segments on the vertical layers that
+# cross them. The hub runs between the facing edges of the west and east
+# macros. Returns the cut at which the buses of the plan take most tracks,
+# with their crossings by layer and by bus, and the cut at which all nets
+# take most.
+proc hub_cut {owners west_macros east_macros} {
   set west {}
   set east {}
   set low {}
   set high {}
-  dict for {key sram} $::srams {
-    set box [$sram getBBox]
+  foreach box [flanking_boxes $west_macros] {
+    lappend west [$box xMax]
     lappend low [$box yMin]
     lappend high [$box yMax]
-    if {[string match *,lo $key]} {
-      if {[string index $key 0] < 2} {
-        lappend west [$box xMax]
-      } else {
-        lappend east [$box xMin]
-      }
-    }
+  }
+  foreach box [flanking_boxes $east_macros] {
+    lappend east [$box xMin]
+    lappend low [$box yMin]
+    lappend high [$box yMax]
   }
   set left [tcl::mathfunc::max {*}$west]
   set right [tcl::mathfunc::min {*}$east]
   set bottom [tcl::mathfunc::min {*}$low]
   set top [tcl::mathfunc::max {*}$high]
+  if {$left >= $right} {
+    error "the west macros $west_macros reach past the east macros $east_macros"
+  }
   set cuts [expr {int(($top - $bottom) / $::units)}]
   for {set i 0} {$i <= $cuts} {incr i} {
     set bus($i) 0
@@ -761,6 +786,29 @@ if {[catch {
   set database $::env(EMU_CHECK_DB)
   set document [expr {[info exists ::env(BUS_PLAN_DOC)] ? $::env(BUS_PLAN_DOC) : "doc/bus_plan.rst"}]
   set measuring [expr {[info exists ::env(BUS_PLAN_MEASURE)] && $::env(BUS_PLAN_MEASURE) ne ""}]
+
+  # Each cut is NAME=WEST/EAST, the macros on either side of the hub as
+  # instance patterns separated by commas. The plan gives its share as the
+  # rule "NAME through share", with underscores read as spaces.
+  set cuts {}
+  foreach item [expr {[info exists ::env(BUS_PLAN_CUTS)] ? $::env(BUS_PLAN_CUTS) : ""}] {
+    if {![regexp {^(\w+)=([^/]+)/([^/]+)$} $item -> name west east]} {
+      error "cut $item is not NAME=WEST/EAST"
+    }
+    dict set cuts $name [list $west $east]
+  }
+  if {[dict size $cuts] == 0} {
+    error "BUS_PLAN_CUTS names no cut"
+  }
+  set outline_kinds [expr {[info exists ::env(BUS_PLAN_OUTLINES)] ? $::env(BUS_PLAN_OUTLINES) : ""}]
+  foreach kind $outline_kinds {
+    if {$kind ni {clusters srams}} {
+      error "BUS_PLAN_OUTLINES takes clusters and srams, not $kind"
+    }
+  }
+  if {[llength $outline_kinds] == 0} {
+    error "BUS_PLAN_OUTLINES names no macro"
+  }
   set macro_lefs $::env(EMU_MACRO_LEFS)
   set macro_libs [expr {[info exists ::env(EMU_MACRO_LIBS)] ? $::env(EMU_MACRO_LIBS) : ""}]
   source flow/lib/platform.tcl
@@ -772,7 +820,11 @@ if {[catch {
     }
   }
   lassign [read_plan $document] plan limits stray_plan
-  foreach rule {{length tolerance} {dout1 register distance} {hub through share}} {
+  set rules {{length tolerance} {dout1 register distance}}
+  foreach name [dict keys $cuts] {
+    lappend rules "[string map {_ { }} $name] through share"
+  }
+  foreach rule $rules {
     if {![dict exists $limits $rule] || ![string is double -strict [dict get $limits $rule]]} {
       error "$document gives no $rule"
     }
@@ -805,16 +857,31 @@ if {[catch {
 
 if {[catch {
   set srams [dict create]
-  set cluster_boxes {}
-  set cluster_cores {}
+  set clusters {}
   set registers {}
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master getName] eq $sram_cell && [regexp {u_bank(\d)\W+u_sram_(lo|hi)} [$inst getName] -> bank half]} {
       dict set srams $bank,$half $inst
     } elseif {[$master getName] eq $cluster_cell} {
+      lappend clusters $inst
+    } elseif {![$master isBlock] && [is_flop $inst]} {
+      lappend registers [plain [$inst getName]] $inst
+    }
+  }
+  if {[dict size $srams] != 8 || [llength $clusters] != 4} {
+    error "found [dict size $srams] SRAMs and [llength $clusters] clusters instead of 8 and 4"
+  }
+
+  # NO-CROSSING OUTLINES
+  # A wire that ends on a macro pin reaches into the outline by the pin's
+  # depth, so wires are held to the core inside the deepest signal pin.
+  set outline_boxes {}
+  set outline_cores {}
+  foreach kind $outline_kinds {
+    foreach inst [expr {$kind eq "srams" ? [dict values $srams] : $clusters}] {
       set box [$inst getBBox]
-      lappend cluster_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      lappend outline_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
       set depth 0
       foreach iterm [$inst getITerms] {
         if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
@@ -822,15 +889,11 @@ if {[catch {
           set depth [expr {max($depth, [$pin dx], [$pin dy])}]
         }
       }
-      lappend cluster_cores [list [expr {[$box xMin] + $depth}] [expr {[$box yMin] + $depth}] \
+      lappend outline_cores [list [expr {[$box xMin] + $depth}] [expr {[$box yMin] + $depth}] \
         [expr {[$box xMax] - $depth}] [expr {[$box yMax] - $depth}]]
-    } elseif {![$master isBlock] && [is_flop $inst]} {
-      lappend registers [plain [$inst getName]] $inst
     }
   }
-  if {[dict size $srams] != 8 || [llength $cluster_boxes] != 4} {
-    error "found [dict size $srams] SRAMs and [llength $cluster_boxes] clusters instead of 8 and 4"
-  }
+  set outline_noun [join [lmap kind $outline_kinds {dict get {clusters cluster srams SRAM} $kind}] { or }]
 
   set wires [dict create]
   set measured [dict create]
@@ -891,7 +954,7 @@ dict for {name figures} $measured {
   set inside [dict get $figures inside]
   set crossing [dict get $figures crossing]
   report $name/feedthrough [expr {[llength $inside] + $crossing == 0}] \
-    "[llength $inside] cells in a cluster[sample $inside], $crossing wires past its pins" "none"
+    "[llength $inside] cells in a $outline_noun[sample $inside], $crossing wires past its pins" "none"
 
   report $name/stations [expr {[dict get $figures stations] == [dict get $row Stations]}] \
     "[dict get $figures stations] between the ends" [dict get $row Stations]
@@ -908,13 +971,20 @@ dict for {name figures} $measured {
 
 # READ PINS OFF THE DOUT1 EDGE
 # Design review DR-5: the read port pins that the turned SRAM keeps off its
-# dout1 edge, which the read bus reaches with the write bus.
-set expected [dict create]
-foreach {pins edge} $stray_plan {
-  dict set expected $edge [expand_pins $pins]
-}
+# dout1 edge, which the read bus reaches with the write bus. A row of the
+# plan with macros named holds only for those.
 set wrong {}
+set unplanned 0
 dict for {key sram} $srams {
+  set expected [dict create]
+  foreach {pins edge macros} $stray_plan {
+    if {$macros eq "" || [matches_any $macros [plain [$sram getName]]]} {
+      dict set expected $edge [expand_pins $pins]
+    }
+  }
+  if {[dict size $expected] == 0} {
+    incr unplanned
+  }
   set found [read_pin_edges $sram]
   foreach edge [lsort -unique [concat [dict keys $found] [dict keys $expected]]] {
     set have [expr {[dict exists $found $edge] ? [lsort [dict get $found $edge]] : {}}]
@@ -924,23 +994,27 @@ dict for {key sram} $srams {
     }
   }
 }
-report read_pin_edges [expr {[dict size $expected] > 0 && [llength $wrong] == 0}] \
+report read_pin_edges [expr {$unplanned == 0 && [llength $wrong] == 0}] \
   "[dict size $srams] SRAMs, [llength $wrong] edges that differ from the plan[sample $wrong]" "the read pins of the plan on each edge"
 
-# HUB CUT
+# HUB CUTS
 # Design review DR-9: at the densest cut of the hub the buses of the plan
 # stay within the share of the tracks that the hub width was set for. The
 # count of all nets is given beside it.
-if {[catch {set hub [hub_cut $owners]} message]} {
-  give_up "hub cut: $::errorInfo"
+set hubs [dict create]
+dict for {cut macros} $cuts {
+  if {[catch {dict set hubs $cut [hub_cut $owners {*}$macros]} message]} {
+    give_up "$cut cut: $::errorInfo"
+  }
+  set hub [dict get $hubs $cut]
+  set share [dict get $limits "[string map {_ { }} $cut] through share"]
+  set layers [join [lmap {layer count} [lsort -stride 2 [dict get $hub layers]] {string cat $layer " " $count}] {, }]
+  report ${cut}_tracks [expr {[dict get $hub bus] > 0 && [dict get $hub bus] < $share}] \
+    [format "%d tracks of %s taken by the buses across the %.2f um hub at y %.1f um (%s), all nets %d at y %.1f um" \
+      [dict get $hub bus] [join [dict get $hub vertical] { and }] [dict get $hub width] [dict get $hub at] $layers \
+      [dict get $hub all] [dict get $hub all_at]] \
+    "fewer than $share"
 }
-set share [dict get $limits {hub through share}]
-set layers [join [lmap {layer count} [lsort -stride 2 [dict get $hub layers]] {string cat $layer " " $count}] {, }]
-report hub_tracks [expr {[dict get $hub bus] > 0 && [dict get $hub bus] < $share}] \
-  [format "%d tracks of %s taken by the buses across the %.2f um hub at y %.1f um (%s), all nets %d at y %.1f um" \
-    [dict get $hub bus] [join [dict get $hub vertical] { and }] [dict get $hub width] [dict get $hub at] $layers \
-    [dict get $hub all] [dict get $hub all_at]] \
-  "fewer than $share"
 
 # FIGURES FOR THE PLAN
 if {$measuring} {
@@ -958,7 +1032,9 @@ if {$measuring} {
     dict for {key sram} $srams {
       puts "EDGES [plain [$sram getName]] [read_pin_edges $sram]"
     }
-    puts "HUB $hub"
+    dict for {cut hub} $hubs {
+      puts "[string toupper $cut] $hub"
+    }
   } message]} {
     give_up "measure: $::errorInfo"
   }

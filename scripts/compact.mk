@@ -187,18 +187,27 @@ compact_HANDOFF_LEFS = $(top_HANDOFF_LEFS)
 compact_HANDOFF_LIBS = $(top_HANDOFF_LIBS)
 compact_HANDOFF_NEEDS = $(top_HANDOFF_NEEDS)
 
+# BUS PLAN OF THE DERIVATIVE
+# The hub is cut three times: in the band between the cluster columns, and
+# in each bank row between the inner SRAMs. Bus wires keep off the SRAMs as
+# well as the clusters. The faulty plan must fail the checks named after
+# its script and no other.
+derivative_bus_plan = BUS_PLAN_DOC=doc/compact_bus_plan.rst BUS_PLAN_OUTLINES='clusters srams' \
+  BUS_PLAN_CUTS='band=u_cluster[01]/u_cluster[23] north_bank_row=u_bank0.*/u_bank2.* south_bank_row=u_bank1.*/u_bank3.*' \
+  BUS_PLAN_FAULTS=tests/cases/faults/compact_bus_plan.sed=read_data1/length+dispatch1/layers+north_bank_row_tracks
+
 # OWN CHECKS OF THE DERIVATIVE
 # As for release 1.1, each check runs in a make of its own with
 # BUILD=$(DERIVATIVE) on the final database, with the derivative's settings
-# (the SRAM turns of its south row), its hand-off views for flat timing
-# and the patched sources for the four-state checks.
-DERIVATIVE_CHECKS := top-scan-shift top-check-floorplan flat-timing clock-tree-check xcheck-netlist
+# (the SRAM turns of its south row and its bus plan), its hand-off views for
+# flat timing and the patched sources for the four-state checks.
+DERIVATIVE_CHECKS := top-scan-shift top-check-floorplan flat-timing clock-tree-check xcheck-netlist bus-plan-check
 derivative_check_settings = BUILD=$(DERIVATIVE) CHECK_STAGE=final TOP_VIEWS=$(HANDOFF)/emu_top_compact/emu_top_CORNER.lib \
   EMU_SETTINGS='source flow/emu_top_compact/derivative.tcl' XCHECK_RTL="$(eco_RTL)" \
-  XCHECK_BENCH="$(addprefix $(ECO_SRC)/,$(XCHECK_BENCH))"
+  XCHECK_BENCH="$(addprefix $(ECO_SRC)/,$(XCHECK_BENCH))" $(derivative_bus_plan)
 
-.PHONY: derivative-checks $(DERIVATIVE_CHECKS:%=derivative-%)
-$(DERIVATIVE_CHECKS:%=derivative-%): derivative-%:
+.PHONY: derivative-checks $(DERIVATIVE_CHECKS:%=derivative-%) derivative-bus-plan-measure derivative-bus-plan-faults
+$(DERIVATIVE_CHECKS:%=derivative-%) derivative-bus-plan-measure derivative-bus-plan-faults: derivative-%:
 	@$(MAKE) --no-print-directory $(derivative_check_settings) $*
 
 derivative-checks:

@@ -13,6 +13,10 @@ foreach {layer adjustment} $route_adjustments {
   }
 }
 set_placement_padding -masters $tie_cell -left 1 -right 1
+# A level may close layers to signal wires over its macros.
+if {[llength [info procs close_layers_over_macros]] > 0} {
+  close_layers_over_macros
+}
 global_route -congestion_report_file $stage_dir/congestion.rpt
 
 # REPAIR ON GLOBAL ROUTES
