@@ -1,0 +1,450 @@
+Bus plan of the compact derivative
+==================================
+
+``emu_top_compact`` carries the long buses of release 1.1 in the T2
+arrangement (Compact derivative of the top, T2 in detail). The hub runs
+north to south through the middle of the die. The issue unit stands at its
+north end between the north SRAM blocks, the crossbar's stations and return
+multiplexers in the band between the two cluster columns, and the SRU with
+the CSR at its south end between the south SRAM blocks. Every cluster pin
+edge faces the band's hub, and every dout1 edge faces the hub of its bank
+row. Each bus reaches both of its ends through the hub and the channels,
+and none may cross a cluster or an SRAM, since met5 alone passes over them
+with too few tracks for any bus.
+
+We measured the figures below with ``make derivative-bus-plan-measure`` on
+the final stage of ``make derivative`` (run R35), whose layout is that of
+commit 4d350a9. They must be measured again after every new placement of
+the derivative.
+``make derivative-bus-plan-check`` holds the routed derivative to this
+note. It reads every figure that it checks from the tables below whose
+first column is headed Bus, Rule or Read pins, so these tables are the only
+record of them.
+
+Buses
+-----
+
+The derivative keeps the buses of the 1.x top, with the same widths and
+ends (Top-level bus plan, Buses). They are listed again here because the
+check reads the widths from this note. A bus is one leg of the pipeline between
+two units, or between a unit and the pins, and its width counts its bits,
+one end pin each. For a bus into an SRAM these are the pins of that macro
+alone.
+
+Cluster buses
+~~~~~~~~~~~~~
+
+==============  =====  =========================================================  ============================================================
+Bus             Width  Start                                                      End
+==============  =====  =========================================================  ============================================================
+dispatch0       102    u_issue disp_slot[95:0], disp_delay[4:0], disp_valid       u_cluster0 op_slot, op_delay, op_valid
+dispatch1       102    u_issue disp_slot[191:96], disp_delay[9:5], disp_valid     u_cluster1 op_slot, op_delay, op_valid
+dispatch2       102    u_issue disp_slot[287:192], disp_delay[14:10], disp_valid  u_cluster2 op_slot, op_delay, op_valid
+dispatch3       102    u_issue disp_slot[383:288], disp_delay[19:15], disp_valid  u_cluster3 op_slot, op_delay, op_valid
+read_request0   12     u_cluster0 gr_req_valid, gr_req_addr                       u_xbar read station 0 (read_valid, read_addr)
+read_request1   12     u_cluster1 gr_req_valid, gr_req_addr                       u_xbar read station 1 (read_valid, read_addr)
+read_request2   12     u_cluster2 gr_req_valid, gr_req_addr                       u_xbar read station 2 (read_valid, read_addr)
+read_request3   12     u_cluster3 gr_req_valid, gr_req_addr                       u_xbar read station 3 (read_valid, read_addr)
+write_request0  76     u_cluster0 gw_valid, gw_addr, gw_data                      u_xbar write station 0 (write_valid, write_addr, write_data)
+write_request1  76     u_cluster1 gw_valid, gw_addr, gw_data                      u_xbar write station 1 (write_valid, write_addr, write_data)
+write_request2  76     u_cluster2 gw_valid, gw_addr, gw_data                      u_xbar write station 2 (write_valid, write_addr, write_data)
+write_request3  76     u_cluster3 gw_valid, gw_addr, gw_data                      u_xbar write station 3 (write_valid, write_addr, write_data)
+read_data0      64     u_xbar u_read_bank0 to u_read_bank3, u_read_sru (data)     u_cluster0 gr_data
+read_data1      64     u_xbar u_read_bank0 to u_read_bank3, u_read_sru (data)     u_cluster1 gr_data
+read_data2      64     u_xbar u_read_bank0 to u_read_bank3, u_read_sru (data)     u_cluster2 gr_data
+read_data3      64     u_xbar u_read_bank0 to u_read_bank3, u_read_sru (data)     u_cluster3 gr_data
+==============  =====  =========================================================  ============================================================
+
+As in 1.x, the return tag registers select among the five read data
+registers and are not the start of a read data bus.
+
+Store buses
+~~~~~~~~~~~
+
+Each macro has a bus of its own on each port, because the outer macro
+stands 477 um further from the hub than the inner one. A read port bit
+drives the addr1 or csb1 pin of both macros of its bank.
+
+==============  =====  =======================  ===================================
+Bus             Width  Start                    End
+==============  =====  =======================  ===================================
+bank0_lo_read   10     u_xbar read stations     u_bank0.u_sram_lo addr1, csb1
+bank0_hi_read   10     u_xbar read stations     u_bank0.u_sram_hi addr1, csb1
+bank1_lo_read   10     u_xbar read stations     u_bank1.u_sram_lo addr1, csb1
+bank1_hi_read   10     u_xbar read stations     u_bank1.u_sram_hi addr1, csb1
+bank2_lo_read   10     u_xbar read stations     u_bank2.u_sram_lo addr1, csb1
+bank2_hi_read   10     u_xbar read stations     u_bank2.u_sram_hi addr1, csb1
+bank3_lo_read   10     u_xbar read stations     u_bank3.u_sram_lo addr1, csb1
+bank3_hi_read   10     u_xbar read stations     u_bank3.u_sram_hi addr1, csb1
+bank0_lo_write  42     u_xbar write stations    u_bank0.u_sram_lo addr0, din0, csb0
+bank0_hi_write  42     u_xbar write stations    u_bank0.u_sram_hi addr0, din0, csb0
+bank1_lo_write  42     u_xbar write stations    u_bank1.u_sram_lo addr0, din0, csb0
+bank1_hi_write  42     u_xbar write stations    u_bank1.u_sram_hi addr0, din0, csb0
+bank2_lo_write  42     u_xbar write stations    u_bank2.u_sram_lo addr0, din0, csb0
+bank2_hi_write  42     u_xbar write stations    u_bank2.u_sram_hi addr0, din0, csb0
+bank3_lo_write  42     u_xbar write stations    u_bank3.u_sram_lo addr0, din0, csb0
+bank3_hi_write  42     u_xbar write stations    u_bank3.u_sram_hi addr0, din0, csb0
+bank0_lo_dout   32     u_bank0.u_sram_lo dout1  u_xbar u_read_bank0 data[31:0]
+bank0_hi_dout   32     u_bank0.u_sram_hi dout1  u_xbar u_read_bank0 data[63:32]
+bank1_lo_dout   32     u_bank1.u_sram_lo dout1  u_xbar u_read_bank1 data[31:0]
+bank1_hi_dout   32     u_bank1.u_sram_hi dout1  u_xbar u_read_bank1 data[63:32]
+bank2_lo_dout   32     u_bank2.u_sram_lo dout1  u_xbar u_read_bank2 data[31:0]
+bank2_hi_dout   32     u_bank2.u_sram_hi dout1  u_xbar u_read_bank2 data[63:32]
+bank3_lo_dout   32     u_bank3.u_sram_lo dout1  u_xbar u_read_bank3 data[31:0]
+bank3_hi_dout   32     u_bank3.u_sram_hi dout1  u_xbar u_read_bank3 data[63:32]
+==============  =====  =======================  ===================================
+
+SRU and port buses
+~~~~~~~~~~~~~~~~~~
+
+A bus that ends in the logic of another unit ends at the first registers of
+that unit behind the logic. The CSR stands beside the SRU at the south end
+of the hub, so the SRU status crosses none of the cuts below.
+
+=============  =====  ========================================================================  ========================================
+Bus            Width  Start                                                                     End
+=============  =====  ========================================================================  ========================================
+sru_read_data  64     u_sru rd_data                                                             u_xbar u_read_sru data
+stim_avail     5      u_sru stim_avail                                                          u_issue registers behind the hold checks
+resp_space     4      u_sru resp_space                                                          u_issue registers behind the hold checks
+assignments    9      u_issue stim_assign_in, stim_assign_exp, resp_reserve                     u_sru FIFO and queue registers
+sru_status     129    u_sru fail, lane_en, dma_resp_valid                                       u_csr ack_rdata
+sequencer      384    seq_op_bundle pins, north edge                                            u_issue input_bundle, skid_bundle
+dma_in         66     dma_stim_valid, dma_stim_data, dma_resp_ready pins, south edge            u_sru
+dma_out        66     u_sru dma_resp_valid, dma_resp_data, dma_stim_ready                       their pins, south edge
+apb_in         47     apb_psel, apb_penable, apb_pwrite, apb_paddr, apb_pwdata pins, west edge  u_csr
+apb_out        34     u_csr apb_prdata, apb_pready, apb_pslverr                                 their pins, west edge
+=============  =====  ========================================================================  ========================================
+
+Stations
+--------
+
+The pipeline is that of 1.x (Top-level bus plan, Stations). Each leg of
+the global read takes one of its four cycles, so no leg has room for a
+station, and every bus has 0 stations between its ends.
+
+Measured figures
+----------------
+
+The figures are those of the 1.x plan, measured the same way:
+
+- Length is the Manhattan distance between the centres of the start and end
+  pins of the longest bit.
+- Layers are those of the bus's routed wires, a via counted by its upper
+  layer.
+- Repeaters are the buffers and inverters on the bus, including the SRAM
+  pin drivers and hold buffers.
+- Slack is the worst setup slack of a path through the bus at ss_100C_1v60
+  in the functional mode, on extracted wires. A cluster is timed with its
+  timing view, so the slack of a cluster bus is that of the whole
+  register-to-register path.
+
+==============  ===========  =========  ========  =========  ==========
+Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
+==============  ===========  =========  ========  =========  ==========
+dispatch0       596          met1-met5  0         62         6.04
+dispatch1       1348         met1-met5  0         87         5.73
+dispatch2       355          met1-met4  0         37         5.85
+dispatch3       1282         met1-met5  0         181        5.73
+read_request0   702          met1-met5  0         20         5.45
+read_request1   282          met1-met4  0         12         5.61
+read_request2   696          met1-met4  0         18         5.70
+read_request3   383          met1-met4  0         13         5.60
+write_request0  343          met1-met5  0         34         5.31
+write_request1  221          met1-met5  0         4          5.63
+write_request2  600          met1-met4  0         81         5.53
+write_request3  468          met1-met4  0         52         5.66
+read_data0      2366         met1-met5  0         723        4.32
+read_data1      2357         met1-met5  0         750        4.01
+read_data2      2354         met1-met5  0         722        4.08
+read_data3      2344         met1-met5  0         684        3.83
+==============  ===========  =========  ========  =========  ==========
+
+==============  ===========  =========  ========  =========  ==========
+Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
+==============  ===========  =========  ========  =========  ==========
+bank0_lo_read   2175         met1-met5  0         78         5.64
+bank0_hi_read   2651         met1-met5  0         78         5.64
+bank1_lo_read   1919         met1-met5  0         69         5.57
+bank1_hi_read   2395         met1-met5  0         69         5.57
+bank2_lo_read   2189         met1-met5  0         81         5.23
+bank2_hi_read   2666         met1-met5  0         81         5.23
+bank3_lo_read   2028         met1-met5  0         67         4.89
+bank3_hi_read   2504         met1-met5  0         67         4.92
+bank0_lo_write  1771         met1-met5  0         246        4.48
+bank0_hi_write  2298         met1-met5  0         289        4.48
+bank1_lo_write  1691         met1-met5  0         237        4.49
+bank1_hi_write  2103         met1-met5  0         295        4.52
+bank2_lo_write  1817         met1-met5  0         241        4.07
+bank2_hi_write  2315         met1-met5  0         259        4.19
+bank3_lo_write  1744         met1-met5  0         250        4.53
+bank3_hi_write  2245         met1-met5  0         275        4.56
+bank0_lo_dout   14           met1-met4  0         44         2.78
+bank0_hi_dout   14           met1-met4  0         63         2.86
+bank1_lo_dout   15           met1-met4  0         49         2.64
+bank1_hi_dout   15           met1-met4  0         64         2.83
+bank2_lo_dout   24           met1-met4  0         62         2.88
+bank2_hi_dout   31           met1-met4  0         60         2.82
+bank3_lo_dout   25           met1-met4  0         45         2.85
+bank3_hi_dout   25           met1-met4  0         64         2.82
+==============  ===========  =========  ========  =========  ==========
+
+=============  ===========  =========  ========  =========  ==========
+Bus            Length (um)  Layers     Stations  Repeaters  Slack (ns)
+=============  ===========  =========  ========  =========  ==========
+sru_read_data  366          met1-met4  0         5          7.53
+stim_avail     641          met1-met4  0         56         3.05
+resp_space     910          met1-met4  0         54         4.09
+assignments    398          met1-met4  0         10         2.37
+sru_status     982          met1-met5  0         74         5.37
+sequencer      1895         met1-met5  0         1234       1.49
+dma_in         1747         met1-met5  0         274        1.81
+dma_out        1327         met1-met5  0         178        3.54
+apb_in         558          met1-met4  0         60         8.45
+apb_out        549          met1-met5  0         56         10.03
+=============  ===========  =========  ========  =========  ==========
+
+Repeater counts and slacks are recorded for reference and are not checked.
+The longest legs now run to the SRAMs: the read ports of the outer macros of
+banks 2 and 0 (2.67 and 2.65 mm) and the write bus of bank 2's outer macro
+(2.32 mm). The read data reach the clusters in 2.34 to 2.37 mm, against 2.8
+to 2.9 mm in 1.x, and the dispatch buses in 1.35 mm at most. As in 1.x,
+the least slack is on the port buses from the sequencer and the DMA
+neighbour (1.49 and 1.81 ns), which have only the part of the cycle that
+their input delays leave.
+
+Legs and budgets
+----------------
+
+Every leg stays within its budget. The legs are the longest buses of each
+kind from the tables above, beside those of the 1.x top and of trial c at
+global route (Compact derivative of the top, Legs and budgets), which the
+routed derivative matches within 2 um. A cluster leg's slack against its
+budget is that of the flat timing check on the same database (``make
+derivative-flat-timing``, its BUDGET lines and port table), which counts
+the top's part of the path from the mean clock arrival at the cluster's
+registers. For the other legs the constraints or the SRAM's timing view
+carry the budget, so their slack is that of the tables above.
+
+======================  ===================================  ========  ============  ===========  ================================================
+Leg                     Budget                               1.x (um)  Trial c (um)  Routed (um)  Slack against the budget (ns)
+======================  ===================================  ========  ============  ===========  ================================================
+read data to gr_data    4.5 ns, cluster port budgets         2887      2367          2366         0.870 (leg 3.630 ns, u_cluster2 gr_data[39])
+dispatch to op_slot     6.0 ns input budget                  2834      1348          1348         1.760 (leg 4.240 ns, u_cluster3 op_valid)
+read requests           7.0 ns output budget                 1589      700           702          4.450 (leg 2.550 ns, u_cluster0 gr_req_valid)
+write requests          7.0 ns output budget                 1536      600           600          4.533 (leg 2.467 ns, u_cluster2 gw_addr[4])
+stations to SRAM din0   one cycle (9.6 ns)                   2974      2315          2315         4.07 (bank2_lo_write)
+stations to SRAM addr1  one cycle (9.6 ns)                   2710      2666          2666         4.89 (bank3_lo_read)
+sequencer ports         9.6 - 4.3 ns                         1674      1895          1895         1.49
+DMA ports               9.6 - 3.8 ns in, 9.6 - 4.3 ns out    2588      1747          1747         1.81 in, 3.54 out
+APB ports               20 - 8.0 ns each way                 741       558           558          8.45 in, 10.03 out
+======================  ===================================  ========  ============  ===========  ================================================
+
+The bank read data (half a cycle from the falling edge) and the SRU's lines
+(one cycle) keep 2.64 ns and 2.37 ns at least. The read data remain the
+tightest cluster leg, with 0.870 ns of their 4.5 ns to spare.
+
+Feedthroughs
+------------
+
+No cell of a bus may lie in a cluster or SRAM outline, and no wire of a bus
+may reach further into one than the macro's own pins. On the routed
+derivative no cell does, but the router took some wires on met5 over the
+macros, and the check fails on 21 buses:
+
+==========================  ===============  ==============================================================
+Buses                       Wires past pins  Where
+==========================  ===============  ==============================================================
+read_data0 to read_data3    60 (the same)    over the inner SRAMs, from the outer SRAMs' read data
+                                             registers in the column gaps to the hub
+bank read ports, 8 buses    6 each           over the SRAMs of their bank, the same 6 for both macros
+bank write ports, 8 buses   3 to 24          over the SRAMs of their bank, and 8 wires of the outer SRAMs'
+                                             write buses over all four clusters to the die-edge channels
+apb_out                     1                over the outer SRAM of bank 1
+==========================  ===============  ==============================================================
+
+The floorplan meant these wires to reach the column gaps and die-edge
+channels through the cluster channels (Compact derivative of the top, T2
+in detail). To keep them there, the derivative's route stage would have to
+close met5 to signal wires over the macros. The setting
+``close_met5_over_macros`` in ``flow/emu_top_compact/derivative.tcl`` does
+so; run R35 tried it, and it is off in release 2.0 (see below). The
+1.x route takes met5 over its SRAMs as well (70 wires of each read data
+bus), which its own plan allows.
+
+With ``close_met5_over_macros`` set (run R35), the route had no DRC
+violation and setup slack of +0.440 ns at the flow's last stage. The check
+then failed on 6 of its 312 items: one wire of bank2_hi_write still went
+past its pins, four buses in the hub (dispatch2, write_request2,
+write_request3, sru_read_data) took met5 where this plan gives met1-met4,
+and the band took 959 tracks. Sign-off failed its slew limit on two
+address nets of bank 1 (addr1[8] of both macros, 1.749 and 1.694 ns against
+1.5 ns at ss_100C_1v60), which the detour round the south row lengthened.
+The setting stays off until an ECO round repairs those two nets.
+
+Hub cuts
+--------
+
+The global router leaves 2.137 tracks a micron on met2 and met4 in the hub,
+and the through wires may take three quarters of them (Compact derivative
+of the top, Tracks). The hub is cut in three places, each between the
+facing edges of the macros beside it and over their height:
+
+- the band, between the cluster columns (x 886.28 to 1468.92 um), over the
+  height of the clusters (y 796.50 to 1789.14 um);
+- the north bank row, between the inner SRAMs of banks 0 and 2 (x 957.04
+  to 1398.40 um), over the height of the row;
+- the south bank row, between the inner SRAMs of banks 1 and 3, over its
+  height.
+
+==============================  ======  ======================
+Rule                            Limit   Derivation
+==============================  ======  ======================
+band through share              934     0.75 x 2.137 x 582.64
+north bank row through share    707     0.75 x 2.137 x 441.36
+south bank row through share    707     0.75 x 2.137 x 441.36
+==============================  ======  ======================
+
+We cut each part every micron and count the met2 and met4 wires of the
+plan's buses that cross the cut. At the densest cut of each part:
+
+================  ==========  ======  =====  =========  ==============
+Cut               y (um)      Buses   Share  All nets   All nets at y
+================  ==========  ======  =====  =========  ==============
+band              1300.0      968     934    1199       1213.0
+north bank row    1850.5      540     707    612        1850.5
+south bank row    641.9       265     707    478        706.9
+================  ==========  ======  =====  =========  ==============
+
+Both bank rows pass. The north row's cut lies at the row's south edge,
+where the sequencer's bundle (392 tracks) and the north banks' read data
+(95) leave the row for the band. In the band the buses take 968 tracks, 34
+over the share and 43 more than trial c's global routes (925), so
+``band_tracks`` fails. All nets take at most 1199
+tracks there, within the 1245 that the router's adjustments leave, and the
+route has no violation. The densest cut of the buses lies 7.2 um above the
+line between the cluster rows (y 1292.82 um):
+
+====================================  ========  ======
+Buses at the cut                      Estimate  Routed
+====================================  ========  ======
+dispatch to the clusters              204       66
+requests and bank ports               352       494
+read data to the clusters             256       291
+SRU read data                         64        1
+SRU lines to the issue unit           18        4
+sequencer and DMA ports                         112
+total                                 894       968
+====================================  ========  ======
+
+The estimate (Compact derivative of the top, Cuts) holds every station and
+return multiplexer on its own cluster's side of the line. The placement
+does not. All 40 return tag registers, the 44 read address registers of
+the stations and 36 and 62 of the 76 write station registers of clusters 0
+and 2 stand below the line. The requests of the northern clusters then
+cross it (124 of the 133 request tracks), and so do their read data and
+the write data for the north banks (bank ports 361, of which
+bank0_lo_write takes 169). The issue unit also reaches below the line with
+107 of its 384 input registers, whose sequencer wires follow them. The
+floorplan's band bounds (review row C-1), which would hold the stations and
+multiplexers to their clusters' halves, are off in
+``flow/emu_top_compact/derivative.tcl``.
+
+SRAM read pins off the dout1 edge
+---------------------------------
+
+Turned a quarter, each SRAM keeps seven of its ten read port pins off the
+dout1 edge (Design review, DR-5). In the derivative the port 1 controls
+(csb1, addr1[6:2]) face the die edge beside their row, north for banks 0
+and 2 and south for banks 1 and 3. A row of this table with macros named
+holds for those macros alone:
+
+================  ==========  ====================
+Read pins         Edge        Macros
+================  ==========  ====================
+addr1[1:0]        dout1 edge  u_bank*
+addr1[8:7]        write edge  u_bank*
+csb1, addr1[6:2]  north edge  u_bank0.*, u_bank2.*
+csb1, addr1[6:2]  south edge  u_bank1.*, u_bank3.*
+================  ==========  ====================
+
+Read data registers
+-------------------
+
+The read data register bit that loads each dout1 pin must stand beside it
+(Design review, DR-10):
+
+=======================  ======
+Rule                     Limit
+=======================  ======
+dout1 register distance  150 um
+=======================  ======
+
+It does for every macro of the routed derivative:
+
+=================  =============  =============
+Macro              Beyond 150 um  Farthest (um)
+=================  =============  =============
+u_bank0.u_sram_lo  0 of 32        14
+u_bank0.u_sram_hi  0 of 32        14
+u_bank1.u_sram_lo  0 of 32        15
+u_bank1.u_sram_hi  0 of 32        15
+u_bank2.u_sram_lo  0 of 32        24
+u_bank2.u_sram_hi  0 of 32        31
+u_bank3.u_sram_lo  0 of 32        25
+u_bank3.u_sram_hi  0 of 32        25
+=================  =============  =============
+
+Check
+-----
+
+The derivative runs the 1.x top's check (Top-level bus plan, Check) with
+settings of its own, which ``scripts/compact.mk`` passes to
+``scripts/bus.mk``:
+
+=====================  ============================================================================
+Setting                Derivative
+=====================  ============================================================================
+``BUS_PLAN_DOC``       ``doc/compact_bus_plan.rst``
+``BUS_PLAN_CUTS``      ``band=u_cluster[01]/u_cluster[23]``, ``north_bank_row=u_bank0.*/u_bank2.*``,
+                       ``south_bank_row=u_bank1.*/u_bank3.*``
+``BUS_PLAN_OUTLINES``  ``clusters srams``
+=====================  ============================================================================
+
+A cut named NAME has its share in the rule "NAME through share", with
+spaces for underscores, and its check is ``NAME_tracks``. The 1.x top has
+one cut, ``hub``, between the inner SRAMs of both rows, and holds its buses
+off the clusters alone.
+
+=================  =====
+Rule               Limit
+=================  =====
+length tolerance   10 %
+=================  =====
+
+``make derivative-bus-plan-check`` reads the final database in
+``build/derivative`` and prints one line for each bus and check. On the
+routed derivative (R35) 290 of its 312 checks pass. It fails on the
+feedthroughs of 21 buses and on the band's cut::
+
+  FAIL band_tracks: 968 tracks of met2 and met4 taken by the buses across the 582.64 um hub
+    at y 1300.0 um (met2 586, met3 2, met4 382), all nets 1199 at y 1213.0 um, expected fewer than 934
+
+``make derivative-bus-plan-measure`` prints the figures of every bus for
+these tables, and one line for each cut. ``make derivative-bus-plan-faults``
+runs the 1.x top's two faults on the derivative's database and reads a bad
+copy of this note, which ``tests/cases/faults/compact_bus_plan.sed``
+writes:
+
+================  ========================================================================  =======================================
+Fault             Change                                                                    Fails
+================  ========================================================================  =======================================
+moved-register    the read data register of bank 1, bit 11, moves 300 um east into the hub  bank1_lo_dout/length, register_distance
+added-station     a register between the dispatch register and op_slot[50] of cluster 3     dispatch3/stations
+compact_bus_plan  the 1.x length of read_data1 (2887 um), dispatch1 without met5 and a      read_data1/length, dispatch1/layers,
+                  north bank row share of 500                                               north_bank_row_tracks
+================  ========================================================================  =======================================
+
+Each fault must fail the checks named for it and no other check that passes
+on the database and this note. On the routed derivative (R35) all three
+fail as expected and no other check fails on them.
