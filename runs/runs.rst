@@ -45,5 +45,8 @@ R29  compact      6a23a86  global rte.  -1.208  -55.50  +0.154  none      n/a  2
 R30  compact      6a23a86  global rte.  -1.685  -79.24  +0.117  none      n/a  236,466   72.5%  ``r30-compact-d.rst``
 R31  both         4320dad  sign-off     +0.322  0.000   +0.070  none      0    263,787   n/a    ``r31-function.rst``
 R32  both         8611dd6  release      +0.359  0.000   +0.061  none      0    261,135   n/a    ``r31-function.rst``
+R33  emu_cluster  419cea6  function     n/a     n/a     n/a     n/a       n/a  n/a       n/a    ``r33-four-state-benches.rst``
+R34  compact      4d350a9  final        +0.544  0.000   +0.104  none      0    253,685   72.5%  ``r34-compact-build.rst``
+R35  compact      367b581  sign-off     +0.481  0.000   +0.087  none      0    253,685   n/a    ``r35-compact-signoff.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
