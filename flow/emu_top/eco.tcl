@@ -40,6 +40,12 @@ proc unroute_changed {before} {
 
 set routed_cells [cell_states]
 global_route -start_incremental
+
+# A level may repair slew and load on the extracted wires as well.
+if {[llength [info procs repair_routed_design]] > 0} {
+  repair_routed_design
+}
+
 repair_timing -setup -setup_margin $eco_setup_margin
 detailed_placement
 check_placement

@@ -1,7 +1,8 @@
 # THE DERIVATIVE
 # emu_top_compact is built at the outline of trial c (doc/compact.rst,
-# Outline of the derivative), with each cluster's stations and return
-# multiplexer held to its own half of the band (review row C-1).
+# Outline of the derivative). Its placement is free of band bounds, which
+# widened the band's cut in every trial (runs R34 and R36). The bounds'
+# settings below serve those trials.
 source flow/emu_top_compact/trial_c.tcl
 set band_bounds 0
 
@@ -15,6 +16,9 @@ set mux_fence_height 150.0
 set mux_fence_gap 5.0
 set fence_stations 1
 set return_layout quadrants
+set fence_banks 0
+set bank_fence_width 200.0
+set bank_fence_height 100.0
 set fence_issue_inputs 0
 set issue_fence_width 440.0
 set issue_fence_height 80.0
@@ -22,23 +26,49 @@ set issue_fence_above 0.0
 
 # SIGNAL WIRES OFF THE MACROS
 # The bus plan lets no bus cross a cluster or an SRAM (doc/compact_bus_plan.rst,
-# Feedthroughs). With close_met5_over_macros set, the route stage closes
-# met5, the one layer that the macros leave free, to signal and clock wires
-# over each macro's outline; the power grid's straps, laid before, stay.
-# Run R35 tried it: 20 of the 21 buses that crossed a macro kept off, but
-# two address nets of bank 1 broke the sign-off slew limit, so release 2.0
-# is built with it off.
-set close_met5_over_macros 0
+# Feedthroughs). The route stage closes met5, the one layer that the macros
+# leave free, to signal and clock wires over each macro's outline, and every
+# routing layer over its core, inside the depth of its deepest signal pin.
+# The power grid's straps, laid before, stay. The cores are closed because
+# the cluster's abstract leaves met3 free in the strip between its cells and
+# its edge, where the router ran two wires the width of a cluster along the
+# line between the cluster rows (run R36).
+set close_met5_over_macros 1
+set close_macro_cores 1
 proc close_layers_over_macros {} {
-  if {!$::close_met5_over_macros} return
   set block [ord::get_db_block]
-  set layer [[ord::get_db_tech] findLayer met5]
+  set tech [ord::get_db_tech]
   set count 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box [$inst getBBox]
-    odb::dbObstruction_create $block $layer [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    if {$::close_met5_over_macros} {
+      odb::dbObstruction_create $block [$tech findLayer met5] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    if {$::close_macro_cores} {
+      set depth 0
+      foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+          set pin [$iterm getBBox]
+          set depth [expr {max($depth, [$pin dx], [$pin dy])}]
+        }
+      }
+      foreach layer {met1 met2 met3 met4} {
+        odb::dbObstruction_create $block [$tech findLayer $layer] [expr {[$box xMin] + $depth}] \
+          [expr {[$box yMin] + $depth}] [expr {[$box xMax] - $depth}] [expr {[$box yMax] - $depth}]
+      }
+    }
     incr count
   }
-  puts "Route: met5 closed to signal wires over $count macros"
+  puts "Route: met5 closed over $count macros ($::close_met5_over_macros), their cores closed ($::close_macro_cores)"
+}
+
+# SLEW ON THE EXTRACTED WIRES
+# With met5 closed over the macros, the address nets of the south-west bank
+# run round the south row on met2 to met4, whose resistance the global
+# routes underrate. The ECO stage repairs slew on the extracted wires, with
+# a margin for the sign-off extraction, which reads these edges about 6%
+# slower than the flow.
+proc repair_routed_design {} {
+  repair_design -slew_margin 10 -cap_margin 10
 }

@@ -471,7 +471,7 @@ if {[info exists band_bounds] && $band_bounds} {
     lappend lines [make_region crossbar $left $bottom $right $top $core_cells $owner]
   }
   dict for {index inst} $clusters {
-    if {$return_layout eq "core"} {
+    if {$return_layout in {core none}} {
       break
     }
     if {$return_layout eq "column"} {
@@ -491,6 +491,15 @@ if {[info exists band_bounds] && $band_bounds} {
       set bottom [expr {$top - $mux_fence_height}]
     }
     lappend lines [make_region return_$index $left $bottom $right $top $set_of(return$index) $owner]
+  }
+  if {$fence_banks} {
+    foreach bank {0 1 2 3} {
+      set left [expr {$bank < 2 ? $hub_middle - $mux_fence_gap - $bank_fence_width : $hub_middle + $mux_fence_gap}]
+      set right [expr {$left + $bank_fence_width}]
+      set bottom [expr {$bank % 2 == 0 ? $band_top - $bank_fence_height : $band_bottom}]
+      set top [expr {$bottom + $bank_fence_height}]
+      lappend lines [make_region bank_$bank $left $bottom $right $top $set_of(bank$bank) $owner]
+    }
   }
   if {$fence_issue_inputs} {
     set ports {}
