@@ -13,8 +13,8 @@ and none may cross a cluster or an SRAM, since met5 alone passes over them
 with too few tracks for any bus.
 
 We measured the figures below with ``make derivative-bus-plan-measure`` on
-the final stage of ``make derivative`` (run R35), whose layout is that of
-commit 4d350a9. They must be measured again after every new placement of
+the final stage of ``make derivative`` (run R36), whose layout is that of
+commit 58ac9ab. They must be measured again after every new placement of
 the derivative.
 ``make derivative-bus-plan-check`` holds the routed derivative to this
 note. It reads every figure that it checks from the tables below whose
@@ -131,7 +131,9 @@ The figures are those of the 1.x plan, measured the same way:
 - Length is the Manhattan distance between the centres of the start and end
   pins of the longest bit.
 - Layers are those of the bus's routed wires, a via counted by its upper
-  layer.
+  layer. The route stage closes met5 over every macro (Feedthroughs below),
+  so a bus's met5 wires lie in the hub or a channel, and the plan admits
+  met5 for every bus that the router took there.
 - Repeaters are the buffers and inverters on the bus, including the SRAM
   pin drivers and hold buffers.
 - Slack is the worst setup slack of a path through the bus at ss_100C_1v60
@@ -142,66 +144,66 @@ The figures are those of the 1.x plan, measured the same way:
 ==============  ===========  =========  ========  =========  ==========
 Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
 ==============  ===========  =========  ========  =========  ==========
-dispatch0       596          met1-met5  0         62         6.04
-dispatch1       1348         met1-met5  0         87         5.73
-dispatch2       355          met1-met4  0         37         5.85
-dispatch3       1282         met1-met5  0         181        5.73
-read_request0   702          met1-met5  0         20         5.45
-read_request1   282          met1-met4  0         12         5.61
-read_request2   696          met1-met4  0         18         5.70
-read_request3   383          met1-met4  0         13         5.60
-write_request0  343          met1-met5  0         34         5.31
-write_request1  221          met1-met5  0         4          5.63
-write_request2  600          met1-met4  0         81         5.53
-write_request3  468          met1-met4  0         52         5.66
-read_data0      2366         met1-met5  0         723        4.32
-read_data1      2357         met1-met5  0         750        4.01
-read_data2      2354         met1-met5  0         722        4.08
-read_data3      2344         met1-met5  0         684        3.83
+dispatch0       596          met1-met5  0         62         6.12
+dispatch1       1348         met1-met4  0         90         5.76
+dispatch2       355          met1-met5  0         39         5.94
+dispatch3       1282         met1-met5  0         184        5.55
+read_request0   702          met1-met5  0         20         5.39
+read_request1   282          met1-met4  0         12         5.63
+read_request2   696          met1-met4  0         15         5.66
+read_request3   383          met1-met4  0         13         5.64
+write_request0  343          met1-met5  0         37         5.33
+write_request1  221          met1-met5  0         3          5.66
+write_request2  600          met1-met5  0         81         5.48
+write_request3  468          met1-met5  0         53         5.56
+read_data0      2366         met1-met5  0         727        4.24
+read_data1      2357         met1-met5  0         745        3.98
+read_data2      2354         met1-met5  0         704        4.11
+read_data3      2344         met1-met5  0         683        3.83
 ==============  ===========  =========  ========  =========  ==========
 
 ==============  ===========  =========  ========  =========  ==========
 Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
 ==============  ===========  =========  ========  =========  ==========
-bank0_lo_read   2175         met1-met5  0         78         5.64
-bank0_hi_read   2651         met1-met5  0         78         5.64
-bank1_lo_read   1919         met1-met5  0         69         5.57
-bank1_hi_read   2395         met1-met5  0         69         5.57
-bank2_lo_read   2189         met1-met5  0         81         5.23
-bank2_hi_read   2666         met1-met5  0         81         5.23
-bank3_lo_read   2028         met1-met5  0         67         4.89
-bank3_hi_read   2504         met1-met5  0         67         4.92
-bank0_lo_write  1771         met1-met5  0         246        4.48
-bank0_hi_write  2298         met1-met5  0         289        4.48
-bank1_lo_write  1691         met1-met5  0         237        4.49
-bank1_hi_write  2103         met1-met5  0         295        4.52
-bank2_lo_write  1817         met1-met5  0         241        4.07
-bank2_hi_write  2315         met1-met5  0         259        4.19
-bank3_lo_write  1744         met1-met5  0         250        4.53
-bank3_hi_write  2245         met1-met5  0         275        4.56
-bank0_lo_dout   14           met1-met4  0         44         2.78
-bank0_hi_dout   14           met1-met4  0         63         2.86
-bank1_lo_dout   15           met1-met4  0         49         2.64
-bank1_hi_dout   15           met1-met4  0         64         2.83
-bank2_lo_dout   24           met1-met4  0         62         2.88
-bank2_hi_dout   31           met1-met4  0         60         2.82
-bank3_lo_dout   25           met1-met4  0         45         2.85
-bank3_hi_dout   25           met1-met4  0         64         2.82
+bank0_lo_read   2174         met1-met4  0         77         5.52
+bank0_hi_read   2651         met1-met4  0         77         5.52
+bank1_lo_read   1919         met1-met5  0         72         5.31
+bank1_hi_read   2395         met1-met5  0         73         5.08
+bank2_lo_read   2189         met1-met5  0         78         5.29
+bank2_hi_read   2666         met1-met5  0         78         5.29
+bank3_lo_read   2028         met1-met4  0         68         4.93
+bank3_hi_read   2504         met1-met4  0         68         4.96
+bank0_lo_write  1771         met1-met5  0         246        4.38
+bank0_hi_write  2298         met1-met5  0         289        4.38
+bank1_lo_write  1691         met1-met5  0         237        4.61
+bank1_hi_write  2103         met1-met5  0         293        4.61
+bank2_lo_write  1817         met1-met5  0         241        4.09
+bank2_hi_write  2315         met1-met5  0         258        4.25
+bank3_lo_write  1744         met1-met5  0         248        4.53
+bank3_hi_write  2245         met1-met5  0         274        4.61
+bank0_lo_dout   14           met1-met4  0         44         2.82
+bank0_hi_dout   14           met1-met4  0         63         2.87
+bank1_lo_dout   15           met1-met4  0         49         2.60
+bank1_hi_dout   15           met1-met4  0         64         2.81
+bank2_lo_dout   24           met1-met4  0         62         2.87
+bank2_hi_dout   31           met1-met4  0         60         2.81
+bank3_lo_dout   25           met1-met4  0         45         2.86
+bank3_hi_dout   25           met1-met4  0         64         2.84
 ==============  ===========  =========  ========  =========  ==========
 
 =============  ===========  =========  ========  =========  ==========
 Bus            Length (um)  Layers     Stations  Repeaters  Slack (ns)
 =============  ===========  =========  ========  =========  ==========
-sru_read_data  366          met1-met4  0         5          7.53
-stim_avail     641          met1-met4  0         56         3.05
-resp_space     910          met1-met4  0         54         4.09
-assignments    398          met1-met4  0         10         2.37
-sru_status     982          met1-met5  0         74         5.37
-sequencer      1895         met1-met5  0         1234       1.49
-dma_in         1747         met1-met5  0         274        1.81
-dma_out        1327         met1-met5  0         178        3.54
+sru_read_data  366          met1-met5  0         5          7.53
+stim_avail     641          met1-met4  0         59         3.21
+resp_space     910          met1-met4  0         57         4.28
+assignments    398          met1-met4  0         11         2.38
+sru_status     982          met1-met5  0         74         5.41
+sequencer      1895         met1-met5  0         1260       1.44
+dma_in         1747         met1-met5  0         272        1.68
+dma_out        1327         met1-met5  0         172        3.59
 apb_in         558          met1-met4  0         60         8.45
-apb_out        549          met1-met5  0         56         10.03
+apb_out        549          met1-met4  0         55         10.03
 =============  ===========  =========  ========  =========  ==========
 
 Repeater counts and slacks are recorded for reference and are not checked.
@@ -210,7 +212,7 @@ banks 2 and 0 (2.67 and 2.65 mm) and the write bus of bank 2's outer macro
 (2.32 mm). The read data reach the clusters in 2.34 to 2.37 mm, against 2.8
 to 2.9 mm in 1.x, and the dispatch buses in 1.35 mm at most. As in 1.x,
 the least slack is on the port buses from the sequencer and the DMA
-neighbour (1.49 and 1.81 ns), which have only the part of the cycle that
+neighbour (1.44 and 1.68 ns), which have only the part of the cycle that
 their input delays leave.
 
 Legs and budgets
@@ -229,28 +231,36 @@ carry the budget, so their slack is that of the tables above.
 ======================  ===================================  ========  ============  ===========  ================================================
 Leg                     Budget                               1.x (um)  Trial c (um)  Routed (um)  Slack against the budget (ns)
 ======================  ===================================  ========  ============  ===========  ================================================
-read data to gr_data    4.5 ns, cluster port budgets         2887      2367          2366         0.870 (leg 3.630 ns, u_cluster2 gr_data[39])
-dispatch to op_slot     6.0 ns input budget                  2834      1348          1348         1.760 (leg 4.240 ns, u_cluster3 op_valid)
-read requests           7.0 ns output budget                 1589      700           702          4.450 (leg 2.550 ns, u_cluster0 gr_req_valid)
-write requests          7.0 ns output budget                 1536      600           600          4.533 (leg 2.467 ns, u_cluster2 gw_addr[4])
-stations to SRAM din0   one cycle (9.6 ns)                   2974      2315          2315         4.07 (bank2_lo_write)
-stations to SRAM addr1  one cycle (9.6 ns)                   2710      2666          2666         4.89 (bank3_lo_read)
-sequencer ports         9.6 - 4.3 ns                         1674      1895          1895         1.49
-DMA ports               9.6 - 3.8 ns in, 9.6 - 4.3 ns out    2588      1747          1747         1.81 in, 3.54 out
+read data to gr_data    4.5 ns, cluster port budgets         2887      2367          2366         0.730 (leg 3.770 ns, u_cluster3 gr_data[61])
+dispatch to op_slot     6.0 ns input budget                  2834      1348          1348         1.276 (leg 4.724 ns, u_cluster3 op_valid)
+read requests           7.0 ns output budget                 1589      700           702          4.360 (leg 2.640 ns, u_cluster0 gr_req_valid)
+write requests          7.0 ns output budget                 1536      600           600          4.558 (leg 2.442 ns, u_cluster2 gw_data[59])
+stations to SRAM din0   one cycle (9.6 ns)                   2974      2315          2315         4.09 (bank2_lo_write)
+stations to SRAM addr1  one cycle (9.6 ns)                   2710      2666          2666         4.93 (bank3_lo_read)
+sequencer ports         9.6 - 4.3 ns                         1674      1895          1895         1.44
+DMA ports               9.6 - 3.8 ns in, 9.6 - 4.3 ns out    2588      1747          1747         1.68 in, 3.59 out
 APB ports               20 - 8.0 ns each way                 741       558           558          8.45 in, 10.03 out
 ======================  ===================================  ========  ============  ===========  ================================================
 
 The bank read data (half a cycle from the falling edge) and the SRU's lines
-(one cycle) keep 2.64 ns and 2.37 ns at least. The read data remain the
-tightest cluster leg, with 0.870 ns of their 4.5 ns to spare.
+(one cycle) keep 2.60 ns and 2.38 ns at least. The read data remain the
+tightest cluster leg, with 0.730 ns of their 4.5 ns to spare.
 
 Feedthroughs
 ------------
 
 No cell of a bus may lie in a cluster or SRAM outline, and no wire of a bus
-may reach further into one than the macro's own pins. On the routed
-derivative no cell does, but the router took some wires on met5 over the
-macros, and the check fails on 21 buses:
+may reach further into one than the macro's own pins. The route stage
+keeps them out (``close_met5_over_macros`` and ``close_macro_cores`` in
+``flow/emu_top_compact/derivative.tcl``). Before global route it closes
+met5, the one layer that the macros leave free, over each macro's outline,
+and met1 to met4 over its core inside the depth of its deepest signal pin.
+The power grid's straps, laid before, stay. On the routed derivative no
+cell and no wire of a bus lies in a macro, and every feedthrough item of
+the check passes (R36).
+
+Without the closure (run R35) the router took met5 over the macros for 21
+buses:
 
 ==========================  ===============  ==============================================================
 Buses                       Wires past pins  Where
@@ -263,24 +273,17 @@ bank write ports, 8 buses   3 to 24          over the SRAMs of their bank, and 8
 apb_out                     1                over the outer SRAM of bank 1
 ==========================  ===============  ==============================================================
 
-The floorplan meant these wires to reach the column gaps and die-edge
-channels through the cluster channels (Compact derivative of the top, T2
-in detail). To keep them there, the derivative's route stage would have to
-close met5 to signal wires over the macros. The setting
-``close_met5_over_macros`` in ``flow/emu_top_compact/derivative.tcl`` does
-so; run R35 tried it, and it is off in release 2.0 (see below). The
-1.x route takes met5 over its SRAMs as well (70 wires of each read data
-bus), which its own plan allows.
+With met5 closed alone, one wire of bank2_hi_write still ran on met3 the
+width of a cluster along the line between the cluster rows, 0.9 um inside
+the cluster's outline, where the cluster's abstract leaves met3 free
+between its cells and its edge. Closing the cores moved it out.
 
-With ``close_met5_over_macros`` set (run R35), the route had no DRC
-violation and setup slack of +0.440 ns at the flow's last stage. The check
-then failed on 6 of its 312 items: one wire of bank2_hi_write still went
-past its pins, four buses in the hub (dispatch2, write_request2,
-write_request3, sru_read_data) took met5 where this plan gives met1-met4,
-and the band took 959 tracks. Sign-off failed its slew limit on two
-address nets of bank 1 (addr1[8] of both macros, 1.749 and 1.694 ns against
-1.5 ns at ss_100C_1v60), which the detour round the south row lengthened.
-The setting stays off until an ECO round repairs those two nets.
+The closed layers lengthen some wires to the outer SRAMs, which now go
+round the south row. The address nets of bank 1's addr1[8] then broke the
+sign-off slew limit (1.749 and 1.694 ns against 1.5 ns at ss_100C_1v60,
+R35), so the ECO stage repairs slew and load on the extracted wires with a
+10% margin (``repair_routed_design``). It inserted 5 buffers in 4 nets and
+sized 4 cells, and sign-off's slew items pass (R36).
 
 Hub cuts
 --------
@@ -311,31 +314,32 @@ plan's buses that cross the cut. At the densest cut of each part:
 ================  ==========  ======  =====  =========  ==============
 Cut               y (um)      Buses   Share  All nets   All nets at y
 ================  ==========  ======  =====  =========  ==============
-band              1300.0      968     934    1199       1213.0
-north bank row    1850.5      540     707    612        1850.5
-south bank row    641.9       265     707    478        706.9
+band              1297.0      952     934    1199       1210.0
+north bank row    1850.5      516     707    594        1850.5
+south bank row    626.9       243     707    473        682.9
 ================  ==========  ======  =====  =========  ==============
 
 Both bank rows pass. The north row's cut lies at the row's south edge,
-where the sequencer's bundle (392 tracks) and the north banks' read data
-(95) leave the row for the band. In the band the buses take 968 tracks, 34
-over the share and 43 more than trial c's global routes (925), so
+where the sequencer's bundle (391 tracks) and the north banks' read data
+and read ports (96) leave the row for the band. In the band the buses take 952 tracks, 18
+over the share and 27 more than trial c's global routes (925), so
 ``band_tracks`` fails. All nets take at most 1199
 tracks there, within the 1245 that the router's adjustments leave, and the
-route has no violation. The densest cut of the buses lies 7.2 um above the
-line between the cluster rows (y 1292.82 um):
+route has no violation. The densest cut of the buses lies 4.2 um above the
+line between the cluster rows (y 1292.82 um). The column headed R35 is the
+route without the closure of the macros:
 
-====================================  ========  ======
-Buses at the cut                      Estimate  Routed
-====================================  ========  ======
-dispatch to the clusters              204       66
-requests and bank ports               352       494
-read data to the clusters             256       291
-SRU read data                         64        1
-SRU lines to the issue unit           18        4
-sequencer and DMA ports                         112
-total                                 894       968
-====================================  ========  ======
+====================================  ========  ===  ======
+Buses at the cut                      Estimate  R35  Routed
+====================================  ========  ===  ======
+dispatch to the clusters              204       66   66
+requests and bank ports               352       494  491
+read data to the clusters             256       291  278
+SRU read data                         64        1    1
+SRU lines to the issue unit           18        4    4
+sequencer and DMA ports                         112  112
+total                                 894       968  952
+====================================  ========  ===  ======
 
 The estimate (Compact derivative of the top, Cuts) holds every station and
 return multiplexer on its own cluster's side of the line. The placement
@@ -343,12 +347,14 @@ does not. All 40 return tag registers, the 44 read address registers of
 the stations and 36 and 62 of the 76 write station registers of clusters 0
 and 2 stand below the line. The requests of the northern clusters then
 cross it (124 of the 133 request tracks), and so do their read data and
-the write data for the north banks (bank ports 361, of which
-bank0_lo_write takes 169). The issue unit also reaches below the line with
+the write data for the north banks (bank ports 362, of which
+bank0_lo_write takes 149). The issue unit also reaches below the line with
 107 of its 384 input registers, whose sequencer wires follow them. The
-floorplan's band bounds (review row C-1), which would hold the stations and
-multiplexers to their clusters' halves, are off in
-``flow/emu_top_compact/derivative.tcl``.
+closure of the macros changed the route alone, so these counts of the
+placement stand as in R35. The floorplan's band bounds (review row C-1),
+which would hold these cells to their halves, are off in
+``flow/emu_top_compact/derivative.tcl``. Six forms of them were tried at
+global route, and each widened the band's cut (runs R34 and R36).
 
 SRAM read pins off the dout1 edge
 ---------------------------------
@@ -424,11 +430,11 @@ length tolerance   10 %
 
 ``make derivative-bus-plan-check`` reads the final database in
 ``build/derivative`` and prints one line for each bus and check. On the
-routed derivative (R35) 290 of its 312 checks pass. It fails on the
-feedthroughs of 21 buses and on the band's cut::
+routed derivative (R36) 311 of its 312 checks pass. It fails on the band's
+cut::
 
-  FAIL band_tracks: 968 tracks of met2 and met4 taken by the buses across the 582.64 um hub
-    at y 1300.0 um (met2 586, met3 2, met4 382), all nets 1199 at y 1213.0 um, expected fewer than 934
+  FAIL band_tracks: 952 tracks of met2 and met4 taken by the buses across the 582.64 um hub
+    at y 1297.0 um (met2 595, met3 5, met4 357), all nets 1199 at y 1210.0 um, expected fewer than 934
 
 ``make derivative-bus-plan-measure`` prints the figures of every bus for
 these tables, and one line for each cut. ``make derivative-bus-plan-faults``
@@ -441,10 +447,10 @@ Fault             Change                                                        
 ================  ========================================================================  =======================================
 moved-register    the read data register of bank 1, bit 11, moves 300 um east into the hub  bank1_lo_dout/length, register_distance
 added-station     a register between the dispatch register and op_slot[50] of cluster 3     dispatch3/stations
-compact_bus_plan  the 1.x length of read_data1 (2887 um), dispatch1 without met5 and a      read_data1/length, dispatch1/layers,
+compact_bus_plan  the 1.x length of read_data1 (2887 um), dispatch3 without met5 and a      read_data1/length, dispatch3/layers,
                   north bank row share of 500                                               north_bank_row_tracks
 ================  ========================================================================  =======================================
 
 Each fault must fail the checks named for it and no other check that passes
-on the database and this note. On the routed derivative (R35) all three
+on the database and this note. On the routed derivative (R36) all three
 fail as expected and no other check fails on them.

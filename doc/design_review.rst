@@ -158,29 +158,30 @@ C-6  low       The 914 wires were called a floor, but a return multiplexer    Th
 C-7  low       The APB ports need 113 um of edge at two met3 tracks a pin,    The pins run from the channel's cluster edge down along the    floorplan of trials b to d (runs R28 to R30)
                more than the 85 um south channel, and the plan did not say    die-edge channel beside bank 1's outer SRAM, as the plan now
                where the rest go.                                             says.
-C-8  low       The 1.x bus plan check would hold the derivative to the 1.x    The plan leaves the 1.x bus plan to the 1.x top and gives the  open: the derivative's bus plan
+C-8  low       The 1.x bus plan check would hold the derivative to the 1.x    The plan leaves the 1.x bus plan to the 1.x top and gives the  the derivative's bus plan check (R36)
                hub share (1090) and fail the south row's read pins, which     derivative a bus plan of its own when it is built.
                now face the south edge.
 ===  ========  =============================================================  =============================================================  ============================================
 
-On the built derivative (runs R34 and R35) the rows stand so:
+On the built derivative (runs R34 to R36) the rows stand so:
 
 - C-1, open. Global route on the derivative's placement takes 925 of the
   band's 934 tracks, and the flow's global route stage fails past the share
-  (its fault is the column trial). Band bounds by region, tried three ways
-  (R34), widened the cut to 977 to 1059. The routed bus wires take 968
-  tracks (R35), 34 over the share, with every gcell edge keeping free
+  (its fault is the column trial). Band bounds by region, tried in six
+  forms (R34, R36), widened the cut to 977 to 1123. With met5 and the
+  macros' cores closed to signal wires, the routed bus wires take 952
+  tracks (R36), 18 over the share, with every gcell edge keeping free
   tracks and no DRC violation.
 - C-2, closed by the clock tree check on the routed derivative: insertion
-  at most 4.758 ns and skew 0.493 ns at ss over every flop, SRAM clock pin
-  and cluster register (R35).
-- C-3, closed: the routed bank rows take 540 and 265 of their 707 tracks
-  (R35).
+  at most 4.732 ns and skew 0.498 ns at ss over every flop, SRAM clock pin
+  and cluster register (R36).
+- C-3, closed: the routed bank rows take 516 and 243 of their 707 tracks
+  (R36).
 - C-4 and C-5, closed by flat timing and the bus plan's legs on the routed
-  derivative: DMA and sequencer ports +1.81 and +1.49 ns, gr_data 3.630 of
-  4.5 ns, the tightest cluster leg (R35).
+  derivative: DMA and sequencer ports +1.68 and +1.44 ns, gr_data 3.770 of
+  4.5 ns, the tightest cluster leg (R36).
 - C-6, no run: a statement of the plan.
-- C-7, closed by the floorplan check on the routed derivative (R35).
-- C-8, open: the derivative's bus plan and its check exist
-  (``doc/compact_bus_plan.rst``), and the check fails on the band's routed
-  cut and on 21 buses with met5 wires over macros (R35).
+- C-7, closed by the floorplan check on the routed derivative (R36).
+- C-8, closed: the derivative's bus plan and its check
+  (``doc/compact_bus_plan.rst``) pass on every bus, feedthroughs included
+  (R36). The one item that fails is the band's cut, which row C-1 holds.

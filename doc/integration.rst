@@ -416,7 +416,7 @@ Compact derivative
 ``emu_top_compact`` (release 2.0, in preparation) has the ports, clocks,
 modes, budgets, layers and supply scheme of the 1.1 top, so its
 constraints and the cluster's views are those of 1.1. What differs for a
-chip team (runs R34 and R35):
+chip team (runs R34 to R36):
 
 =====================  =====================================================
 Item                   Derivative
@@ -438,12 +438,15 @@ West edge, met3        presetn y 684.42, pclk 685.78, the APB group up to
                        795.94 um; scan_mode 1790.10, scan_en 1791.46,
                        scan_out and scan_in 1792.82 to 1837.70 um
 Clock entry            clk enters at the middle of the north edge and the
-                       tree reaches every sink within 4.758 ns at ss, skew
-                       0.493 ns; pclk enters on the west edge as in 1.1
+                       tree reaches every sink within 4.732 ns at ss, skew
+                       0.498 ns; pclk enters on the west edge as in 1.1
 Supply                 the 1.x grid; sign-off's IR analysis feeds each rail
                        at its 65 met5 pin shapes
-Longest cluster legs   read data 2.37 mm to gr_data (3.630 of 4.5 ns),
-                       dispatch 1.35 mm to op_slot (4.240 of 6.0 ns)
+Longest cluster legs   read data 2.37 mm to gr_data (3.770 of 4.5 ns),
+                       dispatch 1.35 mm to op_slot (4.724 of 6.0 ns)
+Wires over macros      no signal or clock wire of the top on met5 over a
+                       cluster or SRAM, where 1.1 routes some; only the
+                       grid's straps cross them
 =====================  =====================================================
 
 ``make compact-handoff`` writes its set into

@@ -194,7 +194,7 @@ compact_HANDOFF_NEEDS = $(top_HANDOFF_NEEDS)
 # its script and no other.
 derivative_bus_plan = BUS_PLAN_DOC=doc/compact_bus_plan.rst BUS_PLAN_OUTLINES='clusters srams' \
   BUS_PLAN_CUTS='band=u_cluster[01]/u_cluster[23] north_bank_row=u_bank0.*/u_bank2.* south_bank_row=u_bank1.*/u_bank3.*' \
-  BUS_PLAN_FAULTS=tests/cases/faults/compact_bus_plan.sed=read_data1/length+dispatch1/layers+north_bank_row_tracks
+  BUS_PLAN_FAULTS=tests/cases/faults/compact_bus_plan.sed=read_data1/length+dispatch3/layers+north_bank_row_tracks
 
 # OWN CHECKS OF THE DERIVATIVE
 # As for release 1.1, each check runs in a make of its own with
