@@ -80,10 +80,10 @@ compact-trials: compact-reference
 	@$(foreach trial,$(COMPACT_TRIALS),$(MAKE) --no-print-directory COMPACT_TRIAL=$(trial) compact &&) true
 
 # BAND BOUND TRIALS
-# The derivative's placement with each cluster's stations and return
-# multiplexer held by regions (review row C-1), judged at global route like
-# the outline's trials.
-COMPACT_BOUND_TRIALS := column quadrants core
+# The derivative's placement with stations, multiplexers or the issue
+# unit's inputs held by regions (review row C-1), judged at global route
+# like the outline's trials.
+COMPACT_BOUND_TRIALS := column quadrants core bank_fences bank_return_fences issue_fence
 compact-bound-trials:
 	@$(foreach trial,$(COMPACT_BOUND_TRIALS),$(MAKE) --no-print-directory COMPACT_TRIAL=$(trial) compact &&) true
 
