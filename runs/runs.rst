@@ -48,5 +48,6 @@ R32  both         8611dd6  release      +0.359  0.000   +0.061  none      0    2
 R33  emu_cluster  419cea6  function     n/a     n/a     n/a     n/a       n/a  n/a       n/a    ``r33-four-state-benches.rst``
 R34  compact      4d350a9  final        +0.544  0.000   +0.104  none      0    253,685   72.5%  ``r34-compact-build.rst``
 R35  compact      367b581  sign-off     +0.481  0.000   +0.087  none      0    253,685   n/a    ``r35-compact-signoff.rst``
+R36  compact      58ac9ab  sign-off     +0.482  0.000   +0.094  none      0    251,925   n/a    ``r36-compact-closure.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
