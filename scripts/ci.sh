@@ -55,6 +55,12 @@ step sru-proof-fault make sru-proof-fault
 step mutant-proofs make -j 4 xbar-read-proof csr-sync-proof
 step mutant-proof-faults make -j 4 xbar-read-proof-fault csr-sync-proof-fault
 
+# The SRU write enable and the file row clock of other draws are proved
+# equivalent too (formal/README.rst). All 128 cases of the row clock take
+# over an hour, so CI proves the outer lanes of both rows.
+step survivor-proofs make -j 4 sru-write-proof netfile-clock-proof NETFILE_CLOCK_LANES="0 63"
+step survivor-proof-faults make -j 4 sru-write-proof-fault netfile-clock-proof-fault sru-queue-proof-fault
+
 # LAYOUT AT FULL SIZE
 step cluster-layout make NUM_THREADS="$THREADS" cluster-ci
 step top-layout make NUM_THREADS="$THREADS" top-ci
