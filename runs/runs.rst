@@ -49,5 +49,6 @@ R33  emu_cluster  419cea6  function     n/a     n/a     n/a     n/a       n/a  n
 R34  compact      4d350a9  final        +0.544  0.000   +0.104  none      0    253,685   72.5%  ``r34-compact-build.rst``
 R35  compact      367b581  sign-off     +0.481  0.000   +0.087  none      0    253,685   n/a    ``r35-compact-signoff.rst``
 R36  compact      58ac9ab  sign-off     +0.482  0.000   +0.094  none      0    251,925   n/a    ``r36-compact-closure.rst``
+R37  both         d0aa1ea  proofs       n/a     n/a     n/a     n/a       n/a  n/a       n/a    ``r37-survivor-proofs.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
