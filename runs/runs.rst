@@ -50,5 +50,6 @@ R34  compact      4d350a9  final        +0.544  0.000   +0.104  none      0    2
 R35  compact      367b581  sign-off     +0.481  0.000   +0.087  none      0    253,685   n/a    ``r35-compact-signoff.rst``
 R36  compact      58ac9ab  sign-off     +0.482  0.000   +0.094  none      0    251,925   n/a    ``r36-compact-closure.rst``
 R37  both         d0aa1ea  proofs       n/a     n/a     n/a     n/a       n/a  n/a       n/a    ``r37-survivor-proofs.rst``
+R38  all          c3c3ad9  release      +0.482  0.000   +0.094  none      0    251,925   n/a    ``r38-release20-candidate.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
