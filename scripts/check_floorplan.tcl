@@ -371,9 +371,17 @@ proc emu_top_checks {} {
   # Every macro turns its pin edge to the hub on the die's vertical centre
   # line. DEF writes R0, MX, MY, R180, R90 and MXR90 as N, FS, FN, S, W and
   # FW.
-  # A level's settings may give the SRAM turns by side and row (sram_turns),
-  # as the compact derivative does, whose south row faces the south edge.
+  # A level's settings may give the SRAM turns by side and row (sram_turns)
+  # and the cluster turns by index (cluster_orientations), as the compact
+  # derivative does: its south row faces the south edge, and its south
+  # clusters have their request pins at their south ends.
   set orient [dict create u_cluster0 R0 u_cluster1 MX u_cluster2 MY u_cluster3 R180]
+  if {[info exists ::cluster_orientations]} {
+    set orient [dict create]
+    foreach {index turn} $::cluster_orientations {
+      dict set orient u_cluster$index $turn
+    }
+  }
   if {![info exists ::sram_turns]} {
     set ::sram_turns {west,north MXR90 east,north R90 west,south MXR90 east,south R90}
   }

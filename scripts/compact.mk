@@ -81,9 +81,10 @@ compact-trials: compact-reference
 
 # BAND BOUND TRIALS
 # The derivative's placement with stations, multiplexers or the issue
-# unit's inputs held by regions (review row C-1), judged at global route
+# unit's inputs held by regions, at the stock turns of the clusters, and
+# with all four clusters turned (review row C-1), judged at global route
 # like the outline's trials.
-COMPACT_BOUND_TRIALS := column quadrants core bank_fences bank_return_fences issue_fence
+COMPACT_BOUND_TRIALS := column quadrants core bank_fences bank_return_fences issue_fence all_turned
 compact-bound-trials:
 	@$(foreach trial,$(COMPACT_BOUND_TRIALS),$(MAKE) --no-print-directory COMPACT_TRIAL=$(trial) compact &&) true
 

@@ -6,6 +6,22 @@
 source flow/emu_top_compact/trial_c.tcl
 set band_bounds 0
 
+# TURNS OF THE CLUSTERS
+# Each cluster has its request pins (gw_*, gr_req_*) at the south end of its
+# pin edge when unturned, its read data pins in the middle and its dispatch
+# pins (op_*) at the north end. The stock turns (R0, MX, MY, R180) mirror
+# the south clusters, so all four clusters' request pins stood beside the
+# line between the cluster rows, and the placer spread the stations of the
+# north clusters across it: their requests crossed the line, and their
+# write data crossed back to the north banks (bank ports 491 tracks of the
+# routed band cut of 952, run R36). The south clusters stand unmirrored
+# here (R0 and MY), with their request pins beside the south bank row and
+# their dispatch pins beside the line. The north clusters keep their turns,
+# whose dispatch pins face the issue unit; turned as well (trial
+# all_turned), the dispatch buses of all four clusters ran through the north
+# half of the band, which took 1,092 tracks at global route (run R39).
+set cluster_orientations {0 R0 1 R0 2 MY 3 MY}
+
 # The turns of the SRAMs that the floorplan check expects, by side and row:
 # dout1 toward the hub, and the port 1 controls on the die edge beside the
 # row.

@@ -35,6 +35,12 @@ foreach key {west,north west,south east,north east,south} {
 
 set cluster_probe [dict get $clusters 0]
 array set cluster_orient [hub_orientations $cluster_probe]
+# A level's settings may turn the clusters otherwise (cluster_orientations,
+# by index); each turn must still face the cluster's pins to the hub, which
+# is checked below.
+if {[info exists cluster_orientations]} {
+  array set cluster_orient $cluster_orientations
+}
 puts "Floorplan: SRAMs [array get sram_orient], clusters [array get cluster_orient]"
 
 # SIZES

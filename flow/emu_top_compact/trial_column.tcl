@@ -1,4 +1,5 @@
 source flow/emu_top_compact/derivative.tcl
+set cluster_orientations {0 R0 1 MX 2 MY 3 R180}  ;# the stock turns, as in runs R34 and R36
 
 # Band bounds, return multiplexers in one column: each cluster's stations
 # in a strip along its edge, the four return multiplexers stacked in the
