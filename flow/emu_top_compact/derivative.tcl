@@ -86,5 +86,151 @@ proc close_layers_over_macros {} {
 # a margin for the sign-off extraction, which reads these edges about 6%
 # slower than the flow.
 proc repair_routed_design {} {
+  place_sram_drivers_back
   repair_design -slew_margin 10 -cap_margin 10
+}
+
+# SRAM PIN DRIVERS BACK BESIDE THEIR PINS
+# An address or mask pin of an SRAM takes an edge of 0.04 ns, which only the
+# last inverter of its driver chain gives, from beside the pin
+# (flow/emu_top/sram_drivers.tcl). The strips beside the south-west bank's
+# SRAMs also hold the CSR, which its APB pins pull there, and legalisation
+# left the last inverter of bank 1's addr0[2] 29 um of wire from its pin,
+# against 15 um at most for the other 143 (0.0408 ns at sign-off, run
+# R39). The flow times these pins with a run-time view that has no such
+# limit, so it does not see this. The ECO stage moves every last inverter
+# whose wire to its pin is longer than sram_driver_wire to the free place in
+# a row near the pin that lies nearest to it, where no other chain cell,
+# macro with its halo or fixed cell stands, and legalises the other cells
+# within sram_driver_window of it around it.
+set sram_driver_wire 20.0
+set sram_driver_window 40.0
+proc place_sram_drivers_back {} {
+  set block [ord::get_db_block]
+  set units [$block getDbUnitsPerMicron]
+  set longest [expr {round($::sram_driver_wire * $units)}]
+  set window [expr {round($::sram_driver_window * $units)}]
+  lassign $::macro_halo halo_x halo_y
+  set halo_x [expr {round($halo_x * $units)}]
+  set halo_y [expr {round($halo_y * $units)}]
+  set last [expr {[llength $::sram_driver_chain] - 1}]
+
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {[regexp {^bank\d_(lo|hi)_(addr0|addr1|wmask0)_\d+_stage\d+$} [$inst getName]]} {
+      dict set chain $inst 1
+    }
+  }
+
+  set moved {}
+  dict for {key sram} [emu_srams] {
+    foreach iterm [$sram getITerms] {
+      if {![regexp {^(addr0|addr1|wmask0)\[\d+\]$} [[$iterm getMTerm] getName]]} continue
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getFirstOutput] eq "NULL" || [$net getWire] eq "NULL"} continue
+      set inst [[$net getFirstOutput] getInst]
+      if {![dict exists $chain $inst] || ![string match *_stage$last [$inst getName]]} continue
+      set wire [[$net getWire] getLength]
+      if {$wire <= $longest} continue
+
+      set pin [$iterm getBBox]
+      set pin_x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      set width [[$inst getMaster] getWidth]
+      set height [[$inst getMaster] getHeight]
+
+      # What a new place must not overlap.
+      set blocking {}
+      foreach other [$block getInsts] {
+        if {$other eq $inst} continue
+        set macro [[$other getMaster] isBlock]
+        if {!$macro && ![dict exists $chain $other] && [$other getPlacementStatus] ni {FIRM LOCKED COVER}} continue
+        set o [$other getBBox]
+        set x0 [$o xMin]; set y0 [$o yMin]; set x1 [$o xMax]; set y1 [$o yMax]
+        if {$macro} {
+          set x0 [expr {$x0 - $halo_x}]; set x1 [expr {$x1 + $halo_x}]
+          set y0 [expr {$y0 - $halo_y}]; set y1 [expr {$y1 + $halo_y}]
+        }
+        if {$x1 < $pin_x - $window || $x0 > $pin_x + $window || $y1 < $pin_y - $window || $y0 > $pin_y + $window} continue
+        lappend blocking [list $x0 $y0 $x1 $y1]
+      }
+
+      # Every site of the rows near the pin, nearest first.
+      set candidates {}
+      foreach row [$block getRows] {
+        set r [$row getBBox]
+        if {[$r yMin] < $pin_y - $window || [$r yMin] > $pin_y + $window} continue
+        set step [[$row getSite] getWidth]
+        set first [expr {max([$r xMin], $pin_x - $window)}]
+        set first [expr {[$r xMin] + (($first - [$r xMin] + $step - 1) / $step) * $step}]
+        for {set x $first} {$x + $width <= min([$r xMax], $pin_x + $window)} {incr x $step} {
+          set cost [expr {abs($x + $width / 2 - $pin_x) + abs([$r yMin] + $height / 2 - $pin_y)}]
+          lappend candidates [list $cost $x [$r yMin] [$row getOrient]]
+        }
+      }
+      set found {}
+      foreach candidate [lsort -integer -index 0 $candidates] {
+        lassign $candidate cost x y
+        set clear 1
+        foreach o $blocking {
+          lassign $o x0 y0 x1 y1
+          if {$x < $x1 && $x + $width > $x0 && $y < $y1 && $y + $height > $y0} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set found $candidate
+          break
+        }
+      }
+      if {[llength $found] == 0} {
+        stage_error "no place near [$sram getName] [[$iterm getMTerm] getName] for [$inst getName]"
+      }
+      lassign $found cost x y orient
+      set old [$inst getLocation]
+      $inst setOrient $orient
+      $inst setLocation $x $y
+      $inst setPlacementStatus LOCKED
+      lappend moved $inst
+      puts [format "SRAM drivers: %s with %.1f um of wire moved from %.2f %.2f to %.2f %.2f, %.1f um from %s %s" \
+        [$inst getName] [expr {$wire / double($units)}] \
+        [expr {[lindex $old 0] / double($units)}] [expr {[lindex $old 1] / double($units)}] \
+        [expr {$x / double($units)}] [expr {$y / double($units)}] [expr {$cost / double($units)}] \
+        [$sram getName] [[$iterm getMTerm] getName]]
+    }
+  }
+  if {[llength $moved] == 0} {
+    puts "SRAM drivers: every last inverter within $::sram_driver_wire um of wire of its pin"
+    return
+  }
+
+  # Only the cells of the logic near a moved inverter may move aside.
+  set states {}
+  foreach other [$block getInsts] {
+    if {[$other getPlacementStatus] ne "PLACED"} continue
+    set near 0
+    if {![dict exists $chain $other]} {
+      set o [$other getBBox]
+      foreach inst $moved {
+        set b [$inst getBBox]
+        if {[$o xMax] > [$b xMin] - $window && [$o xMin] < [$b xMax] + $window && [$o yMax] > [$b yMin] - $window && [$o yMin] < [$b yMax] + $window} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
+      dict set states $other PLACED
+      $other setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  dict for {other status} $states {
+    $other setPlacementStatus $status
+  }
+  foreach inst $moved {
+    $inst setPlacementStatus PLACED
+  }
+  puts "SRAM drivers: [llength $moved] last inverters moved beside their pins"
 }
