@@ -182,7 +182,7 @@ T2 in detail
   +-------------------+              +-------------------+
   | C0  R0  pins east |    u_xbar    | C2  MY  pins west |
   +-------------------+   stations   +-------------------+
-  | C1  MX  pins east |              | C3 R180 pins west |
+  | C1  R0  pins east |              | C3  MY  pins west |
   +-------------------+              +-------------------+
   | apb_* -> south cluster channel, 85 um                 |
   +---------------------+          +---------------------+
@@ -200,6 +200,12 @@ T2 in detail
 - The clusters abut, C0 on C1 and C2 on C3, so no plain channel lies
   between two clusters. The channels between a bank row and the band are
   60 um (north) and 85 um (south).
+- The south clusters stand unmirrored (R0, MY), so that their request
+  pins face the south bank row and their dispatch pins the band's middle;
+  the north clusters' request pins lie at their south ends. The trials a
+  to d and the derivative up to run R36 had the 1.x turns (C1 MX, C3
+  R180), which put all four clusters' request pins beside the band's
+  middle (Bus plan of the compact derivative, Turns of the clusters).
 - Along the hub the data flow runs as in 1.x: the issue unit at the north
   end between the north SRAM blocks, the crossbar's stations in the band
   beside the cluster pins, the read data registers beside every dout1 pin,
@@ -366,3 +372,8 @@ derivative's band and bank rows (Bus plan of the compact derivative,
 puts the stations and return multiplexers (891 to 987 tracks at the same
 hub in trials a to c), so detailed routing must confirm trial c's margin
 of 9 tracks, or the stations be held to their clusters' halves of the band.
+
+Built at this outline, the derivative's routed buses took 952 tracks of
+the band at the 1.x turns of the clusters (run R36), and 881 with the south
+clusters turned so that their stations stand at the band's south end (run
+R39; Bus plan of the compact derivative, Hub cuts).

@@ -13,8 +13,8 @@ and none may cross a cluster or an SRAM, since met5 alone passes over them
 with too few tracks for any bus.
 
 We measured the figures below with ``make derivative-bus-plan-measure`` on
-the final stage of ``make derivative`` (run R36), whose layout is that of
-commit 58ac9ab. They must be measured again after every new placement of
+the final stage of ``make derivative`` (run R39), whose layout is that of
+commit 565ca3e. They must be measured again after every new placement of
 the derivative.
 ``make derivative-bus-plan-check`` holds the routed derivative to this
 note. It reads every figure that it checks from the tables below whose
@@ -144,84 +144,86 @@ The figures are those of the 1.x plan, measured the same way:
 ==============  ===========  =========  ========  =========  ==========
 Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
 ==============  ===========  =========  ========  =========  ==========
-dispatch0       596          met1-met5  0         62         6.12
-dispatch1       1348         met1-met4  0         90         5.76
-dispatch2       355          met1-met5  0         39         5.94
-dispatch3       1282         met1-met5  0         184        5.55
-read_request0   702          met1-met5  0         20         5.39
-read_request1   282          met1-met4  0         12         5.63
-read_request2   696          met1-met4  0         15         5.66
-read_request3   383          met1-met4  0         13         5.64
-write_request0  343          met1-met5  0         37         5.33
-write_request1  221          met1-met5  0         3          5.66
-write_request2  600          met1-met5  0         81         5.48
-write_request3  468          met1-met5  0         53         5.56
-read_data0      2366         met1-met5  0         727        4.24
-read_data1      2357         met1-met5  0         745        3.98
-read_data2      2354         met1-met5  0         704        4.11
-read_data3      2344         met1-met5  0         683        3.83
+dispatch0       436          met1-met4  0         36         5.95
+dispatch1       870          met1-met5  0         98         5.84
+dispatch2       332          met1-met5  0         44         5.55
+dispatch3       839          met1-met5  0         94         5.36
+read_request0   635          met1-met5  0         23         5.79
+read_request1   296          met1-met5  0         12         5.82
+read_request2   692          met1-met5  0         19         5.88
+read_request3   339          met1-met4  0         12         5.79
+write_request0  697          met1-met5  0         98         5.53
+write_request1  480          met1-met5  0         89         5.54
+write_request2  626          met1-met5  0         45         5.54
+write_request3  408          met1-met5  0         36         5.67
+read_data0      2372         met1-met5  0         738        3.74
+read_data1      2296         met1-met5  0         732        3.70
+read_data2      2354         met1-met5  0         742        3.57
+read_data3      2283         met1-met5  0         742        3.57
 ==============  ===========  =========  ========  =========  ==========
 
 ==============  ===========  =========  ========  =========  ==========
 Bus             Length (um)  Layers     Stations  Repeaters  Slack (ns)
 ==============  ===========  =========  ========  =========  ==========
-bank0_lo_read   2174         met1-met4  0         77         5.52
-bank0_hi_read   2651         met1-met4  0         77         5.52
-bank1_lo_read   1919         met1-met5  0         72         5.31
-bank1_hi_read   2395         met1-met5  0         73         5.08
-bank2_lo_read   2189         met1-met5  0         78         5.29
-bank2_hi_read   2666         met1-met5  0         78         5.29
-bank3_lo_read   2028         met1-met4  0         68         4.93
-bank3_hi_read   2504         met1-met4  0         68         4.96
-bank0_lo_write  1771         met1-met5  0         246        4.38
-bank0_hi_write  2298         met1-met5  0         289        4.38
-bank1_lo_write  1691         met1-met5  0         237        4.61
-bank1_hi_write  2103         met1-met5  0         293        4.61
-bank2_lo_write  1817         met1-met5  0         241        4.09
-bank2_hi_write  2315         met1-met5  0         258        4.25
-bank3_lo_write  1744         met1-met5  0         248        4.53
-bank3_hi_write  2245         met1-met5  0         274        4.61
-bank0_lo_dout   14           met1-met4  0         44         2.82
-bank0_hi_dout   14           met1-met4  0         63         2.87
-bank1_lo_dout   15           met1-met4  0         49         2.60
-bank1_hi_dout   15           met1-met4  0         64         2.81
-bank2_lo_dout   24           met1-met4  0         62         2.87
-bank2_hi_dout   31           met1-met4  0         60         2.81
-bank3_lo_dout   25           met1-met4  0         45         2.86
-bank3_hi_dout   25           met1-met4  0         64         2.84
+bank0_lo_read   2151         met1-met5  0         80         4.69
+bank0_hi_read   2628         met1-met5  0         80         4.66
+bank1_lo_read   2014         met1-met5  0         73         5.21
+bank1_hi_read   2490         met1-met5  0         73         5.29
+bank2_lo_read   2271         met1-met5  0         76         4.88
+bank2_hi_read   2748         met1-met5  0         77         4.85
+bank3_lo_read   1961         met1-met5  0         66         4.80
+bank3_hi_read   2437         met1-met5  0         66         4.79
+bank0_lo_write  2015         met1-met5  0         282        3.78
+bank0_hi_write  2418         met1-met5  0         220        3.67
+bank1_lo_write  1794         met1-met5  0         304        4.31
+bank1_hi_write  2255         met1-met5  0         267        4.58
+bank2_lo_write  2102         met1-met5  0         286        4.64
+bank2_hi_write  2258         met1-met5  0         222        4.73
+bank3_lo_write  1573         met1-met5  0         280        4.82
+bank3_hi_write  2015         met1-met5  0         283        4.89
+bank0_lo_dout   14           met1-met4  0         57         2.73
+bank0_hi_dout   14           met1-met4  0         64         2.89
+bank1_lo_dout   15           met1-met4  0         50         2.81
+bank1_hi_dout   15           met1-met4  0         64         2.85
+bank2_lo_dout   25           met1-met4  0         64         2.47
+bank2_hi_dout   27           met1-met4  0         59         2.82
+bank3_lo_dout   26           met1-met4  0         54         2.65
+bank3_hi_dout   26           met1-met4  0         64         2.86
 ==============  ===========  =========  ========  =========  ==========
 
 =============  ===========  =========  ========  =========  ==========
 Bus            Length (um)  Layers     Stations  Repeaters  Slack (ns)
 =============  ===========  =========  ========  =========  ==========
-sru_read_data  366          met1-met5  0         5          7.53
-stim_avail     641          met1-met4  0         59         3.21
-resp_space     910          met1-met4  0         57         4.28
-assignments    398          met1-met4  0         11         2.38
-sru_status     982          met1-met5  0         74         5.41
-sequencer      1895         met1-met5  0         1260       1.44
-dma_in         1747         met1-met5  0         272        1.68
-dma_out        1327         met1-met5  0         172        3.59
-apb_in         558          met1-met4  0         60         8.45
-apb_out        549          met1-met4  0         55         10.03
+sru_read_data  344          met1-met5  0         18         6.92
+stim_avail     753          met1-met4  0         54         3.52
+resp_space     706          met1-met4  0         51         4.12
+assignments    610          met1-met4  0         15         2.12
+sru_status     950          met1-met5  0         76         5.21
+sequencer      1734         met1-met5  0         1212       1.50
+dma_in         1696         met1-met5  0         257        1.71
+dma_out        1114         met1-met5  0         172        3.15
+apb_in         524          met1-met5  0         71         8.24
+apb_out        553          met1-met5  0         59         10.01
 =============  ===========  =========  ========  =========  ==========
 
 Repeater counts and slacks are recorded for reference and are not checked.
-The longest legs now run to the SRAMs: the read ports of the outer macros of
-banks 2 and 0 (2.67 and 2.65 mm) and the write bus of bank 2's outer macro
-(2.32 mm). The read data reach the clusters in 2.34 to 2.37 mm, against 2.8
-to 2.9 mm in 1.x, and the dispatch buses in 1.35 mm at most. As in 1.x,
-the least slack is on the port buses from the sequencer and the DMA
-neighbour (1.44 and 1.68 ns), which have only the part of the cycle that
-their input delays leave.
+The longest legs run to the SRAMs: the read ports of the outer macros of
+banks 2 and 0 (2.75 and 2.63 mm) and the write bus of bank 0's outer macro
+(2.42 mm). The read data reach the clusters in 2.28 to 2.37 mm, against 2.8
+to 2.9 mm in 1.x. The dispatch buses reach the south clusters in 0.87 mm at
+most, since their dispatch pins face the line between the cluster rows
+(Turns of the clusters, below). As in 1.x, the least slack is on the port
+buses from the sequencer and the DMA neighbour (1.50 and 1.71 ns), which
+have only the part of the cycle that their input delays leave.
 
 Legs and budgets
 ----------------
 
 Every leg stays within its budget. The legs are the longest buses of each
 kind from the tables above, beside those of the 1.x top and of trial c at
-global route (Compact derivative of the top, Legs and budgets), which the
-routed derivative matches within 2 um. A cluster leg's slack against its
+global route (Compact derivative of the top, Legs and budgets). Trial c had
+the stock turns of the clusters; with the south clusters turned, the
+dispatch legs are shorter and the write request legs longer. A cluster leg's slack against its
 budget is that of the flat timing check on the same database (``make
 derivative-flat-timing``, its BUDGET lines and port table), which counts
 the top's part of the path from the mean clock arrival at the cluster's
@@ -231,20 +233,20 @@ carry the budget, so their slack is that of the tables above.
 ======================  ===================================  ========  ============  ===========  ================================================
 Leg                     Budget                               1.x (um)  Trial c (um)  Routed (um)  Slack against the budget (ns)
 ======================  ===================================  ========  ============  ===========  ================================================
-read data to gr_data    4.5 ns, cluster port budgets         2887      2367          2366         0.730 (leg 3.770 ns, u_cluster3 gr_data[61])
-dispatch to op_slot     6.0 ns input budget                  2834      1348          1348         1.276 (leg 4.724 ns, u_cluster3 op_valid)
-read requests           7.0 ns output budget                 1589      700           702          4.360 (leg 2.640 ns, u_cluster0 gr_req_valid)
-write requests          7.0 ns output budget                 1536      600           600          4.558 (leg 2.442 ns, u_cluster2 gw_data[59])
-stations to SRAM din0   one cycle (9.6 ns)                   2974      2315          2315         4.09 (bank2_lo_write)
-stations to SRAM addr1  one cycle (9.6 ns)                   2710      2666          2666         4.93 (bank3_lo_read)
-sequencer ports         9.6 - 4.3 ns                         1674      1895          1895         1.44
-DMA ports               9.6 - 3.8 ns in, 9.6 - 4.3 ns out    2588      1747          1747         1.68 in, 3.59 out
-APB ports               20 - 8.0 ns each way                 741       558           558          8.45 in, 10.03 out
+read data to gr_data    4.5 ns, cluster port budgets         2887      2367          2372         0.387 (leg 4.113 ns, u_cluster0 gr_data[61])
+dispatch to op_slot     6.0 ns input budget                  2834      1348          870          2.436 (leg 3.564 ns, u_cluster3 op_valid)
+read requests           7.0 ns output budget                 1589      700           692          4.431 (leg 2.569 ns, u_cluster0 gr_req_addr[9])
+write requests          7.0 ns output budget                 1536      600           697          4.456 (leg 2.544 ns, u_cluster0 gw_data[20])
+stations to SRAM din0   one cycle (9.6 ns)                   2974      2315          2418         3.67 (bank0_hi_write)
+stations to SRAM addr1  one cycle (9.6 ns)                   2710      2666          2748         4.66 (bank0_hi_read)
+sequencer ports         9.6 - 4.3 ns                         1674      1895          1734         1.50
+DMA ports               9.6 - 3.8 ns in, 9.6 - 4.3 ns out    2588      1747          1696         1.71 in, 3.15 out
+APB ports               20 - 8.0 ns each way                 741       558           553          8.24 in, 10.01 out
 ======================  ===================================  ========  ============  ===========  ================================================
 
 The bank read data (half a cycle from the falling edge) and the SRU's lines
-(one cycle) keep 2.60 ns and 2.38 ns at least. The read data remain the
-tightest cluster leg, with 0.730 ns of their 4.5 ns to spare.
+(one cycle) keep 2.47 ns and 2.12 ns at least. The read data remain the
+tightest cluster leg, with 0.387 ns of their 4.5 ns to spare.
 
 Feedthroughs
 ------------
@@ -257,7 +259,7 @@ met5, the one layer that the macros leave free, over each macro's outline,
 and met1 to met4 over its core inside the depth of its deepest signal pin.
 The power grid's straps, laid before, stay. On the routed derivative no
 cell and no wire of a bus lies in a macro, and every feedthrough item of
-the check passes (R36).
+the check passes (R36, and R39 with the south clusters turned).
 
 Without the closure (run R35) the router took met5 over the macros for 21
 buses:
@@ -283,7 +285,9 @@ round the south row. The address nets of bank 1's addr1[8] then broke the
 sign-off slew limit (1.749 and 1.694 ns against 1.5 ns at ss_100C_1v60,
 R35), so the ECO stage repairs slew and load on the extracted wires with a
 10% margin (``repair_routed_design``). It inserted 5 buffers in 4 nets and
-sized 4 cells, and sign-off's slew items pass (R36).
+sized 4 cells in R36; on the layout of R39 it found 2 slew and 1
+capacitance violations within the margin, inserted 2 buffers in 2 nets and
+sized 1 cell.
 
 Hub cuts
 --------
@@ -314,47 +318,71 @@ plan's buses that cross the cut. At the densest cut of each part:
 ================  ==========  ======  =====  =========  ==============
 Cut               y (um)      Buses   Share  All nets   All nets at y
 ================  ==========  ======  =====  =========  ==============
-band              1297.0      952     934    1199       1210.0
-north bank row    1850.5      516     707    594        1850.5
-south bank row    626.9       243     707    473        682.9
+band              1295.0      881     934    1204       1735.0
+north bank row    1852.5      511     707    579        1852.5
+south bank row    603.9       314     707    827        706.9
 ================  ==========  ======  =====  =========  ==============
 
-Both bank rows pass. The north row's cut lies at the row's south edge,
-where the sequencer's bundle (391 tracks) and the north banks' read data
-and read ports (96) leave the row for the band. In the band the buses take 952 tracks, 18
-over the share and 27 more than trial c's global routes (925), so
-``band_tracks`` fails. All nets take at most 1199
-tracks there, within the 1245 that the router's adjustments leave, and the
-route has no violation. The densest cut of the buses lies 4.2 um above the
-line between the cluster rows (y 1292.82 um). The column headed R35 is the
-route without the closure of the macros:
+Every cut is within its share. The north row's cut lies at the row's south
+edge, where the sequencer's bundle (385 tracks) and the north banks' read
+data and read ports (109) leave the row for the band. In the band the buses
+take 881 tracks at y 1295.0 um, 2.2 um above the line between the cluster
+rows (y 1292.82 um), 53 under the share. All nets take at most 1204 tracks
+of the band, at y 1735.0 um beside the issue unit, within the 1245 that the
+router's adjustments leave, and the route has no violation.
 
-====================================  ========  ===  ======
-Buses at the cut                      Estimate  R35  Routed
-====================================  ========  ===  ======
-dispatch to the clusters              204       66   66
-requests and bank ports               352       494  491
-read data to the clusters             256       291  278
-SRU read data                         64        1    1
-SRU lines to the issue unit           18        4    4
-sequencer and DMA ports                         112  112
-total                                 894       968  952
-====================================  ========  ===  ======
+Turns of the clusters
+~~~~~~~~~~~~~~~~~~~~~
+
+Unturned, a cluster has its request pins (gw_*, gr_req_*) at the south end
+of its pin edge, its read data pins in the middle and its dispatch pins
+(op_*) at the north end. Up to run R36 the clusters stood at the stock
+turns (R0, MX, MY, R180), which mirror the south clusters, so the request
+pins of all four clusters stood beside the line between the cluster rows.
+The placer spread the stations across the line: in R35, all 40 return tag
+registers, the 44 read address registers of the stations and 36 and 62 of
+the 76 write station registers of clusters 0 and 2 stood below it. The
+requests of the northern clusters then crossed it (124 of the 133 request
+tracks), and so did the write data for the north banks (bank ports 362, of
+which bank0_lo_write took 149), and the buses took 952 tracks, 18 over the
+share (R36).
+
+The derivative turns its south clusters unmirrored (R0 and MY,
+``cluster_orientations`` in ``flow/emu_top_compact/derivative.tcl``):
+their request pins face the south bank row and their dispatch pins the
+line. The columns headed R35 and R36 are the stock turns, without and with
+the closure of the macros; R39 is the derivative:
+
+====================================  ========  ===  ===  ===
+Buses at the cut                      Estimate  R35  R36  R39
+====================================  ========  ===  ===  ===
+dispatch to the clusters              204       66   66   83
+requests and bank ports               352       494  491  355
+read data to the clusters             256       291  278  328
+SRU read data                         64        1    1    0
+SRU lines to the issue unit           18        4    4    12
+sequencer and DMA ports                         112  112  103
+total                                 894       968  952  881
+====================================  ========  ===  ===  ===
 
 The estimate (Compact derivative of the top, Cuts) holds every station and
-return multiplexer on its own cluster's side of the line. The placement
-does not. All 40 return tag registers, the 44 read address registers of
-the stations and 36 and 62 of the 76 write station registers of clusters 0
-and 2 stand below the line. The requests of the northern clusters then
-cross it (124 of the 133 request tracks), and so do their read data and
-the write data for the north banks (bank ports 362, of which
-bank0_lo_write takes 149). The issue unit also reaches below the line with
-107 of its 384 input registers, whose sequencer wires follow them. The
-closure of the macros changed the route alone, so these counts of the
-placement stand as in R35. The floorplan's band bounds (review row C-1),
-which would hold these cells to their halves, are off in
+return multiplexer on its own cluster's side of the line. In R39 the south
+clusters' requests do not cross the line. The north clusters' requests do
+(write_request0 76 tracks, write_request2 39, read requests 23), and so do
+the north banks' ports (write 192, read 25): 355 tracks, 3 over the
+estimate. The read data take 328 tracks, the estimate's 320 with the SRU's
+data, and the dispatch buses with the sequencer's wires 186, under the
+estimate's 204, since the issue unit reaches the line with part of its
+input registers.
+
+The floorplan's band bounds (review row C-1), which hold cells to their
+halves of the band by region, stay off in
 ``flow/emu_top_compact/derivative.tcl``. Six forms of them were tried at
-global route, and each widened the band's cut (runs R34 and R36).
+global route at the stock turns, and each widened the band's cut (runs R34
+and R36). With all four clusters turned (trial ``all_turned``, run R39),
+the north clusters' dispatch pins face the line as well, the dispatch buses
+of all four clusters run through the north half of the band, and global
+route took 1,092 tracks there, against 878 for the derivative.
 
 SRAM read pins off the dout1 edge
 ---------------------------------
@@ -430,11 +458,13 @@ length tolerance   10 %
 
 ``make derivative-bus-plan-check`` reads the final database in
 ``build/derivative`` and prints one line for each bus and check. On the
-routed derivative (R36) 311 of its 312 checks pass. It fails on the band's
-cut::
+routed derivative of R39 all 312 checks pass; the band's line reads::
 
-  FAIL band_tracks: 952 tracks of met2 and met4 taken by the buses across the 582.64 um hub
-    at y 1297.0 um (met2 595, met3 5, met4 357), all nets 1199 at y 1210.0 um, expected fewer than 934
+  PASS band_tracks: 881 tracks of met2 and met4 taken by the buses across the 582.64 um hub
+    at y 1295.0 um (met2 528, met3 5, met4 353), all nets 1204 at y 1735.0 um
+
+At the stock turns of the clusters (R36) it failed on this line alone, with
+952 tracks at y 1297.0 um.
 
 ``make derivative-bus-plan-measure`` prints the figures of every bus for
 these tables, and one line for each cut. ``make derivative-bus-plan-faults``
@@ -452,5 +482,5 @@ compact_bus_plan  the 1.x length of read_data1 (2887 um), dispatch3 without met5
 ================  ========================================================================  =======================================
 
 Each fault must fail the checks named for it and no other check that passes
-on the database and this note. On the routed derivative (R36) all three
+on the database and this note. On the routed derivative (R39) all three
 fail as expected and no other check fails on them.

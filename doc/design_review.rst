@@ -163,25 +163,26 @@ C-8  low       The 1.x bus plan check would hold the derivative to the 1.x    Th
                now face the south edge.
 ===  ========  =============================================================  =============================================================  ============================================
 
-On the built derivative (runs R34 to R36) the rows stand so:
+On the built derivative (runs R34 to R39) the rows stand so:
 
-- C-1, open. Global route on the derivative's placement takes 925 of the
-  band's 934 tracks, and the flow's global route stage fails past the share
-  (its fault is the column trial). Band bounds by region, tried in six
-  forms (R34, R36), widened the cut to 977 to 1123. With met5 and the
-  macros' cores closed to signal wires, the routed bus wires take 952
-  tracks (R36), 18 over the share, with every gcell edge keeping free
-  tracks and no DRC violation.
+- C-1, closed by the derivative's bus plan check on the routed derivative
+  (R39): with the south clusters turned so that their request pins face the
+  south bank row, the routed bus wires take 881 of the band's 934 tracks,
+  and global route on the same placement takes 878. At the 1.x turns they
+  took 952 (R36); band bounds by region, tried in six forms at those turns
+  (R34, R36), widened the cut to 977 to 1123 at global route, and all four
+  clusters turned took 1,092 (R39). The flow's global route stage fails
+  past the share (its fault is the column trial).
 - C-2, closed by the clock tree check on the routed derivative: insertion
-  at most 4.732 ns and skew 0.498 ns at ss over every flop, SRAM clock pin
-  and cluster register (R36).
-- C-3, closed: the routed bank rows take 516 and 243 of their 707 tracks
-  (R36).
+  at most 4.904 ns and skew 0.539 ns at ss over every flop, SRAM clock pin
+  and cluster register (R39).
+- C-3, closed: the routed bank rows take 511 and 314 of their 707 tracks
+  (R39).
 - C-4 and C-5, closed by flat timing and the bus plan's legs on the routed
-  derivative: DMA and sequencer ports +1.68 and +1.44 ns, gr_data 3.770 of
-  4.5 ns, the tightest cluster leg (R36).
+  derivative: DMA and sequencer ports +1.71 and +1.50 ns, gr_data 4.113 of
+  4.5 ns, the tightest cluster leg (R39).
 - C-6, no run: a statement of the plan.
-- C-7, closed by the floorplan check on the routed derivative (R36).
+- C-7, closed by the floorplan check on the routed derivative (R39).
 - C-8, closed: the derivative's bus plan and its check
-  (``doc/compact_bus_plan.rst``) pass on every bus, feedthroughs included
-  (R36). The one item that fails is the band's cut, which row C-1 holds.
+  (``doc/compact_bus_plan.rst``) pass on every bus and cut, feedthroughs
+  included (R39).

@@ -416,7 +416,7 @@ Compact derivative
 ``emu_top_compact`` (release 2.0, in preparation) has the ports, clocks,
 modes, budgets, layers and supply scheme of the 1.1 top, so its
 constraints and the cluster's views are those of 1.1. What differs for a
-chip team (runs R34 to R36):
+chip team (runs R34 to R39, figures of R39):
 
 =====================  =====================================================
 Item                   Derivative
@@ -424,26 +424,27 @@ Item                   Derivative
 Die                    2355.20 x 2559.52 um (6,028,182 um2, aspect 1.087),
                        in place of 2594.86 x 2600.32 um
 Macros inside          the two clusters of each column abutted along the
-                       east and west edges, four SRAMs along the north edge
-                       and four along the south edge
-North edge, met2       clk at x 1177.83, rst_n 1178.75, seq_busy 989.23,
-                       seq_fail 1179.67, seq_op_valid 1180.59,
-                       seq_op_ready 1181.51, seq_op_bundle 1001.19 to
+                       east and west edges, the south ones unmirrored (R0
+                       and MY), four SRAMs along the north edge and four
+                       along the south edge
+North edge, met2       clk at x 1177.83, rst_n 1000.27, seq_busy 999.35,
+                       seq_fail 1178.75, seq_op_valid 1179.67,
+                       seq_op_ready 1180.59, seq_op_bundle 1001.19 to
                        1397.71 um
 South edge, met2       dma_stim_data x 957.95 to 1015.91, dma_resp_data
-                       1016.83 to 1074.79, dma_stim_ready 1075.71,
-                       dma_resp_valid 1076.63, dma_resp_ready 1077.55,
-                       dma_stim_valid 1078.47 um
+                       1016.83 to 1074.79, dma_stim_valid 1075.71,
+                       dma_stim_ready 1076.63, dma_resp_valid 1154.83,
+                       dma_resp_ready 1182.43 um
 West edge, met3        presetn y 684.42, pclk 685.78, the APB group up to
                        795.94 um; scan_mode 1790.10, scan_en 1791.46,
                        scan_out and scan_in 1792.82 to 1837.70 um
 Clock entry            clk enters at the middle of the north edge and the
-                       tree reaches every sink within 4.732 ns at ss, skew
-                       0.498 ns; pclk enters on the west edge as in 1.1
+                       tree reaches every sink within 4.904 ns at ss, skew
+                       0.539 ns; pclk enters on the west edge as in 1.1
 Supply                 the 1.x grid; sign-off's IR analysis feeds each rail
                        at its 65 met5 pin shapes
-Longest cluster legs   read data 2.37 mm to gr_data (3.770 of 4.5 ns),
-                       dispatch 1.35 mm to op_slot (4.724 of 6.0 ns)
+Longest cluster legs   read data 2.37 mm to gr_data (4.113 of 4.5 ns),
+                       dispatch 0.87 mm to op_slot (3.564 of 6.0 ns)
 Wires over macros      no signal or clock wire of the top on met5 over a
                        cluster or SRAM, where 1.1 routes some; only the
                        grid's straps cross them
