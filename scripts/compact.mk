@@ -94,12 +94,16 @@ compact-bound-trials:
 # flow/emu_top_compact/derivative.tcl, in $(DERIVATIVE)/emu_top. As for the
 # ECO, $(DERIVATIVE) links the cluster's and the macros' folders, so that
 # the project's own checks run on the derivative with BUILD=$(DERIVATIVE).
+# A level built on the derivative (release 2.1) names its own settings,
+# which read the derivative's, and adds their files to the stages' inputs.
 DERIVATIVE := $(BUILD)/derivative
+DERIVATIVE_SETTINGS ?= flow/emu_top_compact/derivative.tcl
+DERIVATIVE_INPUTS ?=
 derivative_SCRIPTS := $(LAYOUT_COMMON) flow/emu_top_compact/setup.tcl flow/emu_top_compact/trial_c.tcl \
-  flow/emu_top_compact/trial_b.tcl flow/emu_top_compact/derivative.tcl \
+  flow/emu_top_compact/trial_b.tcl flow/emu_top_compact/derivative.tcl $(DERIVATIVE_INPUTS) \
   $(filter-out $(addprefix flow/emu_top/,$(OWN)),$(wildcard flow/emu_top/*.tcl))
 derivative_env = $(call layout_env,top,$(1)) EMU_BUILD=$(DERIVATIVE)/emu_top \
-  EMU_SETTINGS='source flow/emu_top_compact/derivative.tcl'
+  EMU_SETTINGS='source $(DERIVATIVE_SETTINGS)'
 derivative_stage = $(DERIVATIVE)/emu_top/$(1)/stamp
 
 .PHONY: derivative derivative-synth derivative-floorplan derivative-place derivative-cts derivative-route derivative-final \
@@ -204,7 +208,7 @@ derivative_bus_plan = BUS_PLAN_DOC=doc/compact_bus_plan.rst BUS_PLAN_OUTLINES='c
 # flat timing and the patched sources for the four-state checks.
 DERIVATIVE_CHECKS := top-scan-shift top-check-floorplan flat-timing clock-tree-check xcheck-netlist bus-plan-check
 derivative_check_settings = BUILD=$(DERIVATIVE) CHECK_STAGE=final TOP_VIEWS=$(HANDOFF)/emu_top_compact/emu_top_CORNER.lib \
-  EMU_SETTINGS='source flow/emu_top_compact/derivative.tcl' XCHECK_RTL="$(eco_RTL)" \
+  EMU_SETTINGS='source $(DERIVATIVE_SETTINGS)' XCHECK_RTL="$(eco_RTL)" \
   XCHECK_BENCH="$(addprefix $(ECO_SRC)/,$(XCHECK_BENCH))" $(derivative_bus_plan)
 
 .PHONY: derivative-checks $(DERIVATIVE_CHECKS:%=derivative-%) derivative-bus-plan-measure derivative-bus-plan-faults

@@ -29,6 +29,13 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $endcap
 connect_supplies
 build_power_grid
 
+# SPARE CELLS
+# A level with spare cell groups places and fixes them on the grid's rows,
+# ahead of placement.
+if {[llength [info procs place_spare_groups]] > 0} {
+  place_spare_groups
+}
+
 # CHECKS
 check_macros
 check_supplies

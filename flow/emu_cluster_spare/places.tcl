@@ -1,0 +1,44 @@
+# Written by spare/spare_places.py cluster --core 4.14 5.44 878.14 492.32 --reach 90 --out flow/emu_cluster_spare/places.tcl; do not edit.
+# 40 groups on a grid over the core [4.14, 5.44, 878.14, 492.32], every point within 90.0 um
+set spare_group_places {
+  {{g_spare\[0\].u_group} 18.14 61.44}
+  {{g_spare\[1\].u_group} 18.14 151.44}
+  {{g_spare\[2\].u_group} 18.14 241.44}
+  {{g_spare\[3\].u_group} 18.14 331.44}
+  {{g_spare\[4\].u_group} 18.14 421.44}
+  {{g_spare\[5\].u_group} 94.14 11.44}
+  {{g_spare\[6\].u_group} 94.14 151.44}
+  {{g_spare\[7\].u_group} 94.14 331.44}
+  {{g_spare\[8\].u_group} 94.14 486.32}
+  {{g_spare\[9\].u_group} 184.14 61.44}
+  {{g_spare\[10\].u_group} 184.14 241.44}
+  {{g_spare\[11\].u_group} 184.14 421.44}
+  {{g_spare\[12\].u_group} 274.14 11.44}
+  {{g_spare\[13\].u_group} 274.14 151.44}
+  {{g_spare\[14\].u_group} 274.14 331.44}
+  {{g_spare\[15\].u_group} 274.14 486.32}
+  {{g_spare\[16\].u_group} 364.14 61.44}
+  {{g_spare\[17\].u_group} 364.14 241.44}
+  {{g_spare\[18\].u_group} 364.14 421.44}
+  {{g_spare\[19\].u_group} 454.14 11.44}
+  {{g_spare\[20\].u_group} 454.14 151.44}
+  {{g_spare\[21\].u_group} 454.14 331.44}
+  {{g_spare\[22\].u_group} 454.14 486.32}
+  {{g_spare\[23\].u_group} 544.14 61.44}
+  {{g_spare\[24\].u_group} 544.14 241.44}
+  {{g_spare\[25\].u_group} 544.14 421.44}
+  {{g_spare\[26\].u_group} 634.14 11.44}
+  {{g_spare\[27\].u_group} 634.14 151.44}
+  {{g_spare\[28\].u_group} 634.14 331.44}
+  {{g_spare\[29\].u_group} 634.14 486.32}
+  {{g_spare\[30\].u_group} 724.14 61.44}
+  {{g_spare\[31\].u_group} 724.14 241.44}
+  {{g_spare\[32\].u_group} 724.14 421.44}
+  {{g_spare\[33\].u_group} 814.14 11.44}
+  {{g_spare\[34\].u_group} 814.14 151.44}
+  {{g_spare\[35\].u_group} 814.14 331.44}
+  {{g_spare\[36\].u_group} 814.14 486.32}
+  {{g_spare\[37\].u_group} 864.14 61.44}
+  {{g_spare\[38\].u_group} 864.14 241.44}
+  {{g_spare\[39\].u_group} 864.14 421.44}
+}
