@@ -90,3 +90,90 @@ proc place_reset_tree {} {
   puts "Reset tree: [llength $::reset_repeaters] repeaters removed, $trunk trunk cells, $leaves leaves\
     for [llength $upright] loads, [llength $inverted] inverted loads"
 }
+
+# CLOCK SLEW ON THE ROUTED TREE
+# The spare flops stand where the grid puts them, so some flop groups of
+# the clock tree span further than the tree builder's estimate allowed, and
+# a gate copy stood off the middle of its flops. Sign-off read 192 ps at tt
+# on 7 clock pins against 150 ps, where this flow's extraction at tt read
+# 0.27 to 0.30 ns (first spare cluster). In the final stage, every clock
+# driver with a pin over clock_slew_target is taken one size up where the
+# kit has one, or split in two where it is a clock gate at its largest
+# size, and moved to the middle of its loads; the nets of every
+# cell that this or legalisation moved are routed again.
+set clock_slew_target 0.20     ;# ns at tt_025C_1v80 on the flow's extraction
+set clock_upsize {clkbuf_1 clkbuf_2 clkbuf_2 clkbuf_4 clkbuf_4 clkbuf_8 clkbuf_8 clkbuf_16 \
+  sdlclkp_1 sdlclkp_2 sdlclkp_2 sdlclkp_4}
+
+proc repair_clock_slew {} {
+  source flow/lib/clock_tree.tcl
+  set block [ord::get_db_block]
+  extract_parasitics -for_timing -ext_model_file [corner_rules tt_025C_1v80]
+  read_constraints
+
+  set drivers {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin slew_max] > $::clock_slew_target} {
+      set driver [lindex [get_pins -of [get_nets -of $pin] -filter "direction == output"] 0]
+      dict set drivers [sta::sta_to_db_inst [get_cells -of $driver]] 1
+    }
+  }
+
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  global_route -start_incremental
+  foreach inst [dict keys $drivers] {
+    set master [[$inst getMaster] getName]
+    set size [string map [list $::cell_prefix {}] $master]
+    if {[dict exists $::clock_upsize $size]} {
+      $inst swapMaster [[ord::get_db] findMaster $::cell_prefix[dict get $::clock_upsize $size]]
+    }
+    set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+    set loads [load_points [$output getNet] NULL]
+    if {![dict exists $::clock_upsize $size] && [string match sdlclkp_* $size] && [llength $loads] > 1} {
+      lassign [bisect $loads 2] loads far
+      set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_slew"]
+      set far_net [odb::dbNet_create $block "[[$output getNet] getName]_slew"]
+      foreach pin {CLK GATE} {
+        [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      [$copy findITerm SCE] connect [[[[lindex $far 0 0] getInst] findITerm $::scan_enable_pin] getNet]
+      [$copy findITerm GCLK] connect $far_net
+      foreach load $far {
+        [lindex $load 0] disconnect
+        [lindex $load 0] connect $far_net
+      }
+      place_at $copy {*}[center_of $far]
+      puts "Clock slew: [$inst getName] copied for [llength $far] of its loads"
+    }
+    place_at $inst {*}[center_of $loads]
+    puts "Clock slew: [$inst getName] from $master to [[$inst getMaster] getName], moved to its loads"
+  }
+  detailed_placement
+  check_placement
+  set nets {}
+  foreach inst [$block getInsts] {
+    if {[dict exists $before $inst] && [dict get $before $inst] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+        dict set nets $net 1
+      }
+    }
+  }
+  foreach net [dict keys $nets] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::stage_dir/congestion_clock_slew.rpt
+  if {[dict size $nets] > 0} {
+    detailed_route -output_drc $::stage_dir/drc_clock_slew.rpt -droute_end_iter $::route_end_iteration -verbose 0
+    check_routed $::stage_dir/drc_clock_slew.rpt
+  }
+  puts "Clock slew: [dict size $drivers] drivers repaired, [dict size $nets] nets of moved cells routed again"
+}
