@@ -41,7 +41,7 @@ def thin(points, places, reach):
     return places[keep]
 
 
-def cover(points, candidates, reach):
+def cover(points, candidates, reach, start=()):
     """Greedy cover: the candidate that reaches the most points not yet
     reached, until every point is reached. Points are taken on a 2 um grid."""
     cells = np.unique(np.round(points / 2.0) * 2.0, axis=0)
@@ -54,9 +54,11 @@ def cover(points, candidates, reach):
         near = near[np.abs(cells[near, 0] - x) + np.abs(cells[near, 1] - y) <= reach]
         reached_by.append(near)
     uncovered = np.ones(len(cells), dtype=bool)
+    chosen = list(start)
+    for index in chosen:
+        uncovered[reached_by[index]] = False
     heap = [(-len(near), index) for index, near in enumerate(reached_by) if len(near)]
     heapq.heapify(heap)
-    chosen = []
     while uncovered.any():
         if not heap:
             left = cells[uncovered]
@@ -92,6 +94,19 @@ def grid_places(core, reach, step, inset):
             if manhattan(points, places).min(axis=1).max() <= reach and (best is None or len(places) < len(best)):
                 best = places
     return best
+
+
+def read_sizes(paths):
+    sizes = {}
+    for path in paths:
+        master = None
+        for line in open(path):
+            words = line.split()
+            if words[:1] == ["MACRO"]:
+                master = words[1]
+            elif words[:1] == ["SIZE"] and master:
+                sizes[master] = (float(words[1]), float(words[3]))
+    return sizes
 
 
 def read_def(path):
@@ -135,6 +150,8 @@ def main():
     parser.add_argument("--leave-out-names", default=r"^$", help="instances that a fix never changes")
     parser.add_argument("--apb", default="", help="regular expression of the cells that take pclk groups")
     parser.add_argument("--apb-groups", type=int, default=0)
+    parser.add_argument("--cell-lef", action="append", default=[], help="LEF of the cells, for their centres")
+    parser.add_argument("--keep", help="places file whose places are kept, and added to")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -156,7 +173,11 @@ def main():
         leave_out = re.compile(args.leave_out)
         leave_out_names = re.compile(args.leave_out_names)
         logic = [cell for cell in cells if not leave_out.match(cell[1]) and not leave_out_names.match(cell[0])]
-        points = np.array([(x, y) for _, _, x, y, _ in logic])
+        sizes = read_sizes(args.cell_lef)
+        missing = {master for _, master, _, _, _ in logic if master not in sizes}
+        if missing:
+            sys.exit(f"no LEF size for {sorted(missing)[:5]}")
+        points = np.array([(x + sizes[master][0] / 2, y + sizes[master][1] / 2) for _, master, x, y, _ in logic])
         x0, y0, x1, y1 = args.core
         margin_x, margin_y = args.margin
         gx, gy = np.meshgrid(np.arange(x0 + margin_x, x1 - margin_x, 5.0), np.arange(y0 + 1.36, y1 - 1.36 + 0.01, 2.72))
@@ -166,19 +187,26 @@ def main():
             free &= ~((candidates[:, 0] > bx0 - margin_x) & (candidates[:, 0] < bx1 + margin_x)
                       & (candidates[:, 1] > by0 - margin_y) & (candidates[:, 1] < by1 + margin_y))
         candidates = candidates[free]
-        chosen = cover(points, candidates, args.reach)
+        kept = []
+        if args.keep:
+            kept = [(name, float(x), float(y)) for name, x, y in
+                    re.findall(r"\{\{(\S+)\} ([\d.]+) ([\d.]+)\}", open(args.keep).read())]
+            candidates = np.vstack([np.array([(x, y) for _, x, y in kept]).reshape(-1, 2), candidates])
+        chosen = cover(points, candidates, args.reach, list(range(len(kept))))
         places = candidates[chosen]
         apb = np.zeros(len(places), dtype=bool)
-        if args.apb_groups:
+        if kept:
+            apb[:len(kept)] = ["_apb" in name for name, _, _ in kept]
+        elif args.apb_groups:
             pattern = re.compile(args.apb)
             apb_points = np.array([(x, y) for name, _, x, y, _ in logic if pattern.match(name)])
             centre = apb_points.mean(axis=0)
             order = np.argsort(np.abs(places[:, 0] - centre[0]) + np.abs(places[:, 1] - centre[1]))
             apb[order[:args.apb_groups]] = True
-        names = []
-        clk_index = 0
-        apb_index = 0
-        for is_apb in apb:
+        names = [name for name, _, _ in kept]
+        clk_index = sum(1 for name in names if "_apb" not in name)
+        apb_index = len(names) - clk_index
+        for is_apb in apb[len(kept):]:
             if is_apb:
                 names.append(f"{args.prefix}_apb\\[{apb_index}\\].u_group")
                 apb_index += 1
