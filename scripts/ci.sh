@@ -88,6 +88,16 @@ step derivative-cut-fault make NUM_THREADS="$THREADS" derivative-cut-fault
 step derivative-early signoff run signoff/emu_top_compact.toml -j "$THREADS" \
     --early build/derivative/emu_top/place/emu_top.def --out "$LOG_DIR/signoff-derivative-early"
 
+# SPARE CLUSTER OF RELEASE 2.1
+# The spare cluster through its final stage, its footprint against the 1.0
+# cluster's abstract and the spare cell check, each with its faults. The
+# spare top is not yet in CI (README.rst, Status).
+step spare-cluster-layout make NUM_THREADS="$THREADS" spare-cluster
+step spare-footprint make spare-footprint
+step spare-footprint-fault make spare-footprint-fault
+step spare-check-cluster make NUM_THREADS=4 spare-check-cluster
+step spare-check-faults make NUM_THREADS=4 spare-check-faults
+
 # FLOW SLACK
 # Negative slack at the last stage of the flow fails unless signoff/pending
 # lists the level's slack as open. The ECO'd top is listed as emu_top_eco.
@@ -113,6 +123,7 @@ step cluster-slack flow_slack emu_cluster "$(make -s print-cluster-ci-stage)"
 step top-slack flow_slack emu_top "$(make -s print-top-ci-stage)"
 step eco-slack flow_slack emu_top_eco final build/eco/emu_top
 step derivative-slack flow_slack emu_top_compact final build/derivative/emu_top
+step spare-cluster-slack flow_slack emu_cluster_spare final build/spare/emu_cluster
 
 # EARLY SIGN-OFF ON THE PLACED DATABASES
 step cluster-early signoff run signoff/emu_cluster.toml -j "$THREADS" \
