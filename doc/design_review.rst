@@ -186,3 +186,27 @@ On the built derivative (runs R34 to R39) the rows stand so:
 - C-8, closed: the derivative's bus plan and its check
   (``doc/compact_bus_plan.rst``) pass on every bus and cut, feedthroughs
   included (R39).
+
+Release 2.1
+-----------
+
+Rows S-1 to S-4 come from the plan of record's section on spare cells.
+Rows SR-1 to SR-7 come from a review of ``doc/spare_cells.rst`` that was
+given only the requirements and the plan, and that ran while the spare
+cluster was being built. Every row is open until its run is made.
+
+=====  ========  ===========================================================  ==========================================  ============
+Row    Severity  Case                                                         Fix                                         Covered by
+=====  ========  ===========================================================  ==========================================  ============
+S-1    high      spare flops with a tied clock leave unclocked register pins  flops on the level's clock and reset        R41 (cluster)
+S-2    high      a fix at 150 um costs about twice the claimed delay          reach 100 um, drive-4 cells in each group   R41 (cluster)
+S-3    medium    a flop behind a group clock buffer takes the skew margin     flops are sinks of the built tree           R41 (cluster)
+S-4    medium    30 groups cannot reach the top's logic                       groups counted by reach                     open (top)
+SR-1   high      spare flops on a wide flop group break clock slew at tt      final-stage clock slew repair (eb46f4f)     R41
+SR-2   medium    the top's cover measured cells from their corners            generator takes cell centres (74c8bff)      open (top)
+SR-3   medium    the top's count and area exceed the plan's estimate          plan figure to be revised                   open
+SR-4   medium    two rows of the delay table do not reproduce                 rows to be recomputed                       open
+SR-5   low       the layer table lets a cluster fix use met5                  layers by level                             open
+SR-6   low       "logic cell" differs between the levels                      one definition for both                     open
+SR-7   low       cluster figures predate the final build                      figures from R41                            open
+=====  ========  ===========================================================  ==========================================  ============
