@@ -90,7 +90,8 @@ step derivative-early signoff run signoff/emu_top_compact.toml -j "$THREADS" \
 
 # SPARE CLUSTER OF RELEASE 2.1
 # The spare cluster through its final stage, its footprint against the 1.0
-# cluster's abstract and the spare cell check, each with its faults. The
+# cluster's abstract and the spare cell check, each with its faults. Its
+# early sign-off and equivalence run with the other levels' below. The
 # spare top is not yet in CI (README.rst, Status).
 step spare-cluster-layout make NUM_THREADS="$THREADS" spare-cluster
 step spare-footprint make spare-footprint
@@ -130,6 +131,8 @@ step cluster-early signoff run signoff/emu_cluster.toml -j "$THREADS" \
     --early build/emu_cluster/place/emu_cluster.def --out "$LOG_DIR/signoff-cluster-early"
 step top-early signoff run signoff/emu_top.toml -j "$THREADS" \
     --early build/emu_top/place/emu_top.def --out "$LOG_DIR/signoff-top-early"
+step spare-cluster-early signoff run signoff/emu_cluster_spare.toml -j "$THREADS" \
+    --early build/spare/emu_cluster/place/emu_cluster.def --out "$LOG_DIR/signoff-spare-cluster-early"
 
 # FLOORPLAN AND SCAN TARGETS
 step cluster-floorplan make cluster-check-floorplan
@@ -140,6 +143,7 @@ step cluster-equivalence make cluster-equivalence
 step top-equivalence make top-equivalence
 step eco-equivalence make eco-equivalence
 step derivative-equivalence make derivative-equivalence
+step spare-cluster-equivalence make spare-cluster-equivalence
 
 # OWN CHECKS OF THE DERIVATIVE
 step derivative-floorplan make NUM_THREADS=4 derivative-top-check-floorplan
