@@ -259,8 +259,11 @@ def main():
     # A kept register keeps its flop where synthesis chose another kind: an
     # enable flop whose new logic has no enable loads on every edge, and a
     # plain flop whose new logic has one gets a mux that holds its output.
+    # A register whose flop changes in another way, such as losing its
+    # reset, is removed and added anew.
     enable_kept = []
     enable_added = []
+    replaced_keys = []
     for key in kept_keys:
         old_base = re.sub(r"^s", "", base_of(layout.cells[old_registers[key]]))
         new_base = base_of(new.cells[new_registers[key]])
@@ -271,7 +274,13 @@ def main():
         elif new_base == "e" + old_base:
             enable_added.append(key)
         else:
-            fail(f"{key} changes from {layout.cells[old_registers[key]]} to {new.cells[new_registers[key]]}")
+            replaced_keys.append(key)
+    if replaced_keys:
+        if any(new_registers[key] == old_registers[key] for key in replaced_keys):
+            fail("a replaced register keeps its instance name")
+        kept_keys = [key for key in kept_keys if key not in replaced_keys]
+        dropped = sorted(dropped + replaced_keys)
+        added_keys = sorted(added_keys + replaced_keys)
 
     # OLD CONE
     # A buffer on an input port is the port's own and stays.
@@ -285,7 +294,15 @@ def main():
 
     # The cells to remove: those of the old cone, and dropped registers, that
     # feed nothing but each other and the changed registers' data pins.
-    removable = set(old_cone) | {old_registers[key] for key in dropped}
+    # A dropped register's place in its scan chain is closed by the ECO
+    # stage, so its chain loads do not keep it.
+    dropped_flops = {old_registers[key] for key in dropped}
+    def chain_load(load):
+        name, pin = load
+        if name == "<port>":
+            return pin.startswith("scan_out")
+        return pin == "SCD" or (layout.is_macro(name) and pin.startswith("scan_in"))
+    removable = set(old_cone) | dropped_flops
     changed_data = {(old_registers[key], pin) for key in kept_keys for pin in layout.data_pins(old_registers[key])}
     while True:
         keep = set()
@@ -294,7 +311,8 @@ def main():
                 if layout.direction(layout.cells[name], pin) != "OUTPUT":
                     continue
                 for load in layout.loads.get(net, []):
-                    if load[0] not in removable and load not in changed_data:
+                    if load[0] not in removable and load not in changed_data \
+                            and not (name in dropped_flops and chain_load(load)):
                         keep.add(name)
         if not keep:
             break
@@ -389,7 +407,7 @@ def main():
     muxes = []
     for key in eco_keys:
         name = new_registers[key]
-        target = old_registers.get(key, name)
+        target = name if key in added_keys else old_registers[key]
         if key in enable_kept:
             connections.append((target, "D", eco_net(new.pins[name]["D"])))
             connections.append((target, "DE", "1'b1"))
@@ -473,7 +491,7 @@ def main():
     with open(out_report, "w") as out:
         out.write(f"registers changed: {len(kept_keys)}\n")
         out.write(f"registers added: {len(added_keys)} ({', '.join(added_keys[:8])}{' ...' if len(added_keys) > 8 else ''})\n")
-        out.write(f"registers removed: {len(dropped)}\n")
+        out.write(f"registers removed: {len(dropped)}, of which {len(replaced_keys)} are added anew\n")
         out.write(f"registers whose new logic has no enable, on an enable flop: {len(enable_kept)}\n")
         out.write(f"registers whose new logic has an enable, on a plain flop: {len(enable_added)}\n")
         out.write(f"old cone: {len(old_cone)} cells, of which {len(old_cone & removable)} feed only the changed registers\n")

@@ -83,6 +83,68 @@ proc touch {net {lost 0}} {
 remove_fillers
 global_route -start_incremental
 
+# SCAN PAST REMOVED FLOPS
+# The chain loads of a removed flop's output (scan data pins, the clusters'
+# chain inputs and the chain outputs) take the net that feeds its own scan
+# data pin, or that of the first flop up the chain that stays.
+set removed {}
+foreach name $eco_remove {
+  dict set removed $name 1
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc chain_source {inst} {
+  set net [[$inst findITerm $::scan_data_pin] getNet]
+  set driver [net_driver $net]
+  while {$driver ne "NULL" && [dict exists $::removed [$driver getName]]
+         && [$driver findITerm $::scan_data_pin] ne "NULL"} {
+    set net [[$driver findITerm $::scan_data_pin] getNet]
+    set driver [net_driver $net]
+  }
+  return $net
+}
+
+set chain_moves {}
+foreach name $eco_remove {
+  set inst [find_inst $name]
+  if {[$inst findITerm $scan_data_pin] eq "NULL" || [[$inst findITerm Q] getNet] eq "NULL"} {
+    continue
+  }
+  set output [[$inst findITerm Q] getNet]
+  set source [chain_source $inst]
+  foreach iterm [$output getITerms] {
+    set load [$iterm getInst]
+    set pin [[$iterm getMTerm] getName]
+    if {[dict exists $removed [$load getName]]} {
+      continue
+    }
+    if {$pin eq $scan_data_pin || ([[$load getMaster] isBlock] && [string match scan_in* $pin])} {
+      lappend chain_moves [list $iterm $source]
+    }
+  }
+  foreach bterm [$output getBTerms] {
+    if {[string match scan_out* [$bterm getName]]} {
+      lappend chain_moves [list $bterm $source]
+    }
+  }
+}
+foreach move $chain_moves {
+  lassign $move term source
+  touch [$term getNet] 1
+  touch $source
+  $term disconnect
+  $term connect $source
+}
+puts "ECO: [llength $chain_moves] chain loads moved past removed flops"
+
 # REMOVE
 foreach pair $eco_disconnect {
   lassign $pair name pin
@@ -585,6 +647,42 @@ for {set round 1} {$round <= 3} {incr round} {
 # now also feeds new logic can be over its limits once routed. Rerouted
 # nets can lose what repair gained, so repair and route take up to three
 # rounds.
+#
+# The router may take a net of the start around the new wires, so that it
+# comes out over its slew or load limit. With eco_release_limits set, such a
+# net and its driver are let go for repair.
+proc release_over_limits {} {
+  set block [ord::get_db_block]
+  set file $::stage_dir/eco_limits.rpt
+  report_check_types -max_slew -max_capacitance -violators > $file
+  set stream [open $file]
+  set lines [split [read $stream] \n]
+  close $stream
+  set released 0
+  foreach line $lines {
+    if {![regexp {^(\S+)/([^/\s]+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst findITerm $pin] getNet] eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm $pin] getNet]
+    if {[dict exists $::touched [$net getName]]} {
+      continue
+    }
+    unset_dont_touch [sta::db_net_to_sta $net]
+    set driver [net_driver $net]
+    if {$driver ne "NULL" && ![[$driver getMaster] isBlock]} {
+      unset_dont_touch [sta::db_inst_to_sta $driver]
+      set ::locked [lsearch -all -inline -not -exact $::locked $driver]
+    }
+    touch $net 1
+    incr released
+  }
+  return $released
+}
+
 for {set round 1} {$round <= 3} {incr round} {
   extract_parasitics -for_timing -ext_model_file [corner_rules $setup_corner]
   read_constraints
@@ -600,6 +698,9 @@ for {set round 1} {$round <= 3} {incr round} {
     break
   }
   set touched {}
+  if {[info exists eco_release_limits] && $eco_release_limits} {
+    puts "ECO: [release_over_limits] nets of the start over their limits let go for repair"
+  }
   set before [cell_states]
   global_route -start_incremental
   repair_design
