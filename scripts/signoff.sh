@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Rebuilds both levels to GDS, runs the sign-off command on each and then
 # the project's own checks, and does the same for the ECO'd top of release
-# 1.1 and the compact derivative of release 2.0, keeping on after a failure
+# 1.1 and the compact derivative of release 2.0.1, keeping on after a failure
 # so that every result is seen. Called by make signoff.
 set -uo pipefail
 cd "$(dirname "$0")/.."
@@ -62,12 +62,14 @@ for target in eco-bench-four-state eco-top-check-floorplan eco-top-scan-shift \
     step "$target" make BUILD="$BUILD" NUM_THREADS="$THREADS" "$target"
 done
 
-# RELEASE 2.0
-# The compact derivative, built by the layout step with its hand-off set.
+# RELEASE 2.0.1
+# The compact derivative with the CSR fix, built by the layout step with its
+# hand-off set, and the fix's test on the 1.1 CSR.
 step signoff-compact signoff run signoff/emu_top_compact.toml -D build="$BUILD" -j "$THREADS" \
     --out "$BUILD/signoff/emu_top_compact"
-step derivative-equivalence make BUILD="$BUILD" NUM_THREADS="$THREADS" derivative-equivalence
-step derivative-checks make BUILD="$BUILD" NUM_THREADS="$THREADS" derivative-checks
+step fix-equivalence make BUILD="$BUILD" NUM_THREADS="$THREADS" fix-equivalence
+step fix-checks make BUILD="$BUILD" NUM_THREADS="$THREADS" fix-checks
+step fix-bench-fault make BUILD="$BUILD" NUM_THREADS="$THREADS" fix-bench-fault
 
 echo
 if ((failed)); then

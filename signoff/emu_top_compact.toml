@@ -1,18 +1,17 @@
 include = "signoff/emu_top_compact.limits.toml"
 name = "emu_top_compact"
-design = "$build/eco/src/designs/emu_top.json"
+design = "$build/fix/src/designs/emu_top.json"
 patience = 4
 
 [vars]
 build = "build"   # another build folder: -D build=FOLDER
 
-# The derivative is built in $build/derivative (make derivative). Early
-# sign-off of the outline's trials reads the same netlist with a trial's
-# placed DEF (make compact-early).
+# Release 2.0.1: the derivative of $build/derivative (make derivative) with
+# the CSR handshake fix, by the ECO stage in $build/fix (make fix).
 [files]
-synth = "$build/derivative/emu_top/synth/emu_top.v"
-def = "$build/derivative/emu_top/final/emu_top.def"
-gds = "$build/derivative/emu_top/final/emu_top.gds"
+synth = "$build/fix/emu_top/synth/emu_top.v"
+def = "$build/fix/emu_top/final/emu_top.def"
+gds = "$build/fix/emu_top/final/emu_top.gds"
 
 [[mode]]
 name = "func"
@@ -90,18 +89,23 @@ reason = "APB request level, taken into clk by u_csr.u_sync_req"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.ack", "u_csr.core_up"]
-reason = "core acknowledge and core-ready levels, taken into pclk by u_csr.u_sync_ack and u_csr.u_sync_core_up"
+from = ["u_csr.ack", "u_csr.core_up", "u_csr.epoch"]
+reason = "core acknowledge, core-ready and core-reset epoch levels, taken into pclk by u_csr.u_sync_ack, u_csr.u_sync_core_up and u_csr.u_sync_epoch"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_csr.settle"]
+reason = "the APB side's ready level (settle[1]), taken into clk by u_csr.u_sync_apb_up; it only lets the core side clear epoch while both sides are in reset"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.req_index", "u_csr.req_write", "u_csr.req_wdata"]
+from = ["u_csr.req_index", "u_csr.req_write", "u_csr.req_wdata", "u_csr.req_epoch"]
 reason = "held in pclk registers while the request is high; the core reads them only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.ack_rdata", "u_csr.ack_error"]
-reason = "held in clk registers while the acknowledge is high; the APB side reads them only after its synchronized acknowledge"
+reason = "loaded in clk registers only when the core takes a request with the acknowledge low, which the core reset does not clear, so they hold from before the acknowledge rises until after the APB side, having read them at its synchronized acknowledge, drops the request"
 
 # COVERAGE
 [[coverage.exclude]]

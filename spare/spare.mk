@@ -2,18 +2,18 @@
 # The spare cluster (emu_cluster_spare) and the spare derivative
 # (emu_top_compact_spare) are built in $(SPARE) by the rules of the 1.0
 # cluster, the 1.1 sources and the derivative, run again with BUILD=$(SPARE)
-# and these settings: the 1.1 sources with the spare patch, the spare
-# cluster's settings for the cluster's stages, and the spare top's settings
-# for the derivative's stages. $(SPARE) thus holds its own macro views, the
-# spare cluster in emu_cluster, the patched sources and the top's synthesis
-# in eco, and the spare top in derivative/emu_top.
+# and these settings: the 1.1 sources with the patches of the CSR fix and
+# of the spares, the spare cluster's settings for the cluster's stages, and
+# the spare top's settings for the derivative's stages. $(SPARE) thus holds
+# its own macro views, the spare cluster in emu_cluster, the patched sources
+# and the top's synthesis in eco, and the spare top in derivative/emu_top.
 SPARE := $(BUILD)/spare
 SPARE_SRC := $(SPARE)/eco/src
 SPARE_CLUSTER_FLOW := flow/lib/spare.tcl flow/emu_cluster_spare/spare.tcl flow/emu_cluster_spare/floorplan.tcl \
   flow/emu_cluster_spare/places.tcl flow/emu_top/reset_tree.tcl
 SPARE_TOP_FLOW := flow/emu_top_compact_spare/spare.tcl flow/emu_top_compact_spare/places.tcl
 spare_settings = BUILD=$(SPARE) LAYOUT_COMMON="$(LAYOUT_COMMON) $(SPARE_CLUSTER_FLOW)" \
-  EMU_SETTINGS='source flow/emu_cluster_spare/spare.tcl' ECO_PATCHES="$(ECO_PATCHES) spare/rtl.patch" \
+  EMU_SETTINGS='source flow/emu_cluster_spare/spare.tcl' ECO_PATCHES="$(ECO_PATCHES) fix/rtl.patch fix/tb.patch spare/rtl.patch" \
   cluster_RTL="$(addprefix $(SPARE_SRC)/,$(cluster_RTL) rtl/emu_spare_group.sv)" \
   cluster_NEEDS="$(SPARE)/macros/stamp $(SPARE_SRC)/stamp" \
   eco_RTL="$(addprefix $(SPARE_SRC)/,$(top_RTL) rtl/emu_spare_group.sv)" \
