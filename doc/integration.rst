@@ -232,17 +232,12 @@ net-word files of the clusters have no reset, so a program must write a
 word before it reads it. seq_op_ready, dma_stim_ready and dma_resp_valid
 are low during the reset and in the first cycle after it, so no core port
 takes a transfer while the logic behind it is in reset. The APB side keeps
-working. ID reads complete, and an access to a core register ends with
-PSLVERR and reads zero until the core's ready flag has crossed to
-``pclk``, about four ``clk`` and three ``pclk`` cycles after rst_n rises.
+working, and ``interface.rst``, APB registers, gives which accesses to core
+registers end with PSLVERR around a core reset.
 
 An APB reset (presetn) returns the APB slave and its side of the handshake
-to idle while the core keeps running. A transfer in flight when presetn
-fell takes effect in the core exactly once or not at all, and the reset
-starts no transfer of its own. An access in the first cycle after presetn
-rises completes normally. A core reset during an APB access ends that
-access with PSLVERR, and the core performs no access that was requested
-before its reset ended.
+to idle while the core keeps running. ``interface.rst``, Where requests
+meet, gives the outcome of an APB access that either reset meets.
 
 Scan
 ----

@@ -47,9 +47,11 @@ scan_out        out  17     west   chain outputs                            shif
 
 A transfer on a valid/ready pair takes place at a rising edge of ``clk`` at
 which both are high. seq_op_ready, dma_stim_ready and dma_resp_valid are low
-during a core reset and in the first cycle after it. A valid input may be
-raised and lowered at any time, and the data of a valid that is not taken may
-change.
+during a core reset and in the first cycle after it. Outside those cycles,
+seq_op_ready is high in every cycle in which the skid entry is empty. A valid
+input may be raised and lowered at any time, and the data of a valid that is
+not taken may change. Once dma_resp_valid is high, it and dma_resp_data hold
+until the word is taken.
 
 seq_busy is high from the cycle after a bundle is accepted to the end of
 cycle t+12, where t is the dispatch cycle of the last bundle, so it is low
@@ -73,7 +75,7 @@ op_slot       in   96     the cluster's slot                                 inp
 op_delay      in   5      [1:0] read launch delay, [4:2] write launch delay  input 6.0 ns
 gr_req_valid  out  1      a global read is launched (one cycle)              output 7.0 ns
 gr_req_addr   out  11     its address, valid in the cycle of gr_req_valid    output 7.0 ns
-gr_data       in   64     the read word, valid 4 cycles after gr_req_valid   input 4.5 ns
+gr_data       in   64     the read word, valid 3 cycles after gr_req_valid   input 4.5 ns
 gw_valid      out  1      a global write is launched (one cycle)             output 7.0 ns
 gw_addr       out  11     its address, valid in the cycle of gw_valid        output 7.0 ns
 gw_data       out  64     op1's result, valid in the cycle of gw_valid       output 7.0 ns
@@ -88,7 +90,8 @@ cycle 3 is in the op register in cycle 3. With read delay k, gr_req_valid is
 high in cycle 3+k, and gr_data must carry the word in cycle 6+k, ahead of the
 edge that starts cycle 7+k. With write delay k, gw_valid is high in cycle 5+k.
 The crossbar captures gr_req_addr and gw_addr/gw_data in the cycle after the
-valid.
+valid. op_valid is ignored while rst_n is low and may be high from the first
+cycle after it rises.
 
 APB registers
 -------------
@@ -102,7 +105,8 @@ Offset  Name        Access  Domain  Content
 ======  ==========  ======  ======  ============================================================
 0x000   ID          R       pclk    0x454D5502 (release 1.0: 0x454D5501)
 0x004   STATUS      R/W1C   clk     [0] busy, [1] stimulus wait (sticky, write 1 clears),
-                                    [2] fail, [3] response pending, other bits 0
+                                    [2] fail, [3] response pending (dma_resp_valid is high),
+                                    other bits 0
 0x008   FAIL_LO     R       clk     fail flags, lanes 31 to 0
 0x00C   FAIL_HI     R       clk     fail flags, lanes 63 to 32
 0x010   LANE_EN_LO  R       clk     lane enables, lanes 31 to 0
@@ -117,7 +121,8 @@ Offset  Name        Access  Domain  Content
 BUNDLES, HOLDS and CONFLICTS are 32-bit wrapping counters. A core reset clears
 them. Each adds a counted cycle at the ``clk`` edge one cycle after the
 counted cycle ends, and that later cycle is the one in which an APB write
-takes the count's place.
+takes the count's place. A cycle held by hold rule 3 sets STATUS[1] at that
+same edge, one cycle after the held cycle ends.
 
 Release 1.1 changes only CONFLICTS and the ID's revision (the low byte, 0x02).
 Every other offset, field and timing is that of release 1.0, in which an
@@ -125,22 +130,37 @@ access to 0x020 ends with PSLVERR.
 
 A write to a read-only register has no effect and ends without error. An
 access to any other offset, or with paddr[1:0] not zero, ends with PSLVERR and
-has no effect. An access to a core register while the core is in reset, or
-during which the core is reset, ends with PSLVERR and reads zero. For the APB
-side the core stays in reset until its ready flag has crossed to ``pclk``,
-about four ``clk`` and three ``pclk`` cycles after rst_n rises, so an access
-in the first cycle after a core reset also ends with PSLVERR. Software must
-treat the core registers as unknown after a core reset. ID is read from the
-``pclk`` domain and is available during a core reset. apb_prdata keeps the
-value of the last transfer and is zero after an error.
+has no effect. apb_prdata is zero after an error, so a read that ends with
+PSLVERR returns zero, and keeps the word of a read until the next transfer
+ends. After a write that ends without error, apb_prdata is free. ID is read
+from the ``pclk`` domain and is available during a core reset.
+
+rst_n reaches the core through a two-stage synchronizer. The core's ready flag
+is low from the fall of rst_n and rises at the fourth ``clk`` edge after rst_n
+rises. An access to a core register whose setup phase begins while the flag,
+as sampled at the ``pclk`` edge before the setup phase, is low ends with
+PSLVERR at once and sends no request to the core. A synchronizer that resolves
+late shows the flag low at one more ``pclk`` edge.
+
+Every other access to a core register is sent to the core and ends with the
+core's answer. The core answers with an error and performs nothing if a core
+reset has fallen since the ``pclk`` edge before the setup phase or the core is
+not ready. An access during which the core is reset therefore ends with
+PSLVERR unless the core answered it before the reset, and the core performs no
+access that was requested before its reset ended. An access that the core
+answered before the reset completes with that answer (read data, or OKAY for
+a write), and the reset then clears a register that the write loaded.
+Software must treat the core registers as unknown after a core reset.
 
 Where requests meet
 -------------------
 
 These are the cases in which two requests meet on one address, entry or
-resource, with the outcome. "Bundle N+j" counts bundles in order of
-acceptance. The outcomes hold with or without late launches, since the issue
-unit turns every case that the pipeline cannot order into a hold.
+resource, with the outcome. "Bundle N+j" is the bundle dispatched j cycles
+after bundle N, counted in dispatch cycles as the hold rules count them, so
+empty and held cycles between the two count too. The outcomes hold with or
+without late launches, since the issue unit turns every case that the pipeline
+cannot order into a hold.
 
 Local file
 ~~~~~~~~~~
@@ -153,7 +173,7 @@ an op destination and the same slot's read fill         the fill stays (the fill
 an operand and the same slot's read fill of one entry   the operand sees the old word
 op1 names op0's destination as an operand               op1 sees the word from before the bundle
 an operand or destination names the fill of a read      bundle N+j is held while j <= 2+k (k the read's delay); from
-in bundle N-j                                           N+3+k on the operand sees the filled word through the bypass
+in bundle N                                             N+3+k on the operand sees the filled word through the bypass
 a destination in bundle N+3+k and the fill of bundle N  written in the same cycle; the result of N+3+k stays
 masked op while a read into M is in flight, forced op   held in the same window as an entry fill; the operation uses
 while a read into F0 or F1 is in flight                 the new M, F0 or F1 once dispatched
@@ -172,9 +192,10 @@ two or more clusters read one bank in a bundle           the later clusters are 
 two or more clusters write one bank in a bundle          launched late in cluster order, all words written
 two clusters write one address in a bundle               the higher cluster's word stays
 a read and a write of one address in a bundle            the read returns the old word
-write in bundle N, read of that address in N+1 or N+2    the read is held until it reaches the bank after the write,
-                                                         and returns the new word
-write in bundle N, read of that address in N+3 or later  no hold, the read returns the new word
+write in bundle N, read of that address in N+1 to        the read is held until it reaches the bank after the write,
+N+2+dw (dw the write's delay)                            and returns the new word
+write in bundle N, read of that address in N+3+dw or     no hold, the read returns the new word
+later
 read in bundle N, write of that address in N+1           the read returns the old word
 all four clusters read bank 0 and all four write bank 0  read delays 0 to 3, write delays 2 to 5, and five empty
                                                          cycles follow the bundle
@@ -193,8 +214,8 @@ a read and a write of 0x7FF in one bundle              the read's word comes fir
 several clusters write 0x7FE in one bundle             response words are pushed in cluster order
 a read of 0x7F8 to 0x7FE and a write of the window in  the read sees the registers from before the bundle
 one bundle
-a read of 0x7F8 to 0x7FE within two bundles after a    the read is held until the write has acted, and sees its
-write of the window (a compare, a clear, EN)           effect
+a write of the window (a compare, a clear, EN) in      the read is held until the write has acted, and sees its
+bundle N, a read of 0x7F8 to 0x7FE in N+1 to N+2+dw    effect
 writes of EN (0x7FC) and a compare in one bundle       in cluster order: a compare in a higher cluster uses the new EN
 a write of 0x7FD and a compare in one bundle           in cluster order: a later clear also clears the new flags
 too few unassigned stimulus words for a bundle         the bundle is held until they arrive, STATUS[1] is set
@@ -215,7 +236,9 @@ that counts
 APB clears STATUS[1] in a cycle in which it is set     the bit stays set
 the program writes EN while APB reads LANE_EN          the order is free, APB sees the old or the new value
 APB access to a core register during a core reset      PSLVERR, reads zero, a write has no effect
-core reset during an APB access to a core register     PSLVERR; a write that reached the core is cleared by the reset
+core reset during an APB access to a core register     PSLVERR, unless the core answered before the reset, in which
+                                                       case the access completes with that answer and the reset
+                                                       clears a written register
 APB reset during an APB access to a core register      the access is abandoned, a write takes effect once or not at
                                                        all, and the core sees no request that the reset made
 APB access to ID during a core reset                   completes normally

@@ -166,13 +166,15 @@ read goes to the input queue, one assigned to a compare to the expected queue,
 and each queue is consumed in order. A word leaves the FIFO when it has been
 used. The stream carries no kind bit, and since a bundle is dispatched only
 when all its words are in the FIFO, it cannot deadlock against the holds.
+dma_stim_ready is high in a cycle when fewer than 16 words are held after the
+edge that starts it. A word is held from the edge that takes it until the edge
+that starts cycle 5+dr of its read or 7+dw of its compare.
 
 The response FIFO holds 8 words, counting the output register that drives
 dma_resp_data. A write of 0x7FE pushes one word. The issue unit reserves space
 for each push when it dispatches the bundle, so a push never finds the FIFO
-full. A word of the stimulus FIFO counts from the edge that takes it until the
-edge at which it is read or compared, and dma_stim_ready is high when fewer
-than 16 words will be held after the coming edge.
+full. A word pushed into an empty response FIFO is offered on dma_resp_valid in
+cycle 7+dw of its bundle.
 
 The DMA ports use a valid/ready handshake: a word moves in a cycle in which
 both valid and ready are high at the rising edge of ``clk``. dma_stim_ready and
@@ -183,8 +185,8 @@ Pipeline
 
 Nothing downstream of dispatch stalls. The issue unit resolves every hazard
 before a bundle leaves it, and every later stage has a fixed latency. Cycle n
-of a bundle is the cycle that begins n rising edges after the edge at which the
-port accepted it, so the bundle sits in the input register in cycle 1.
+of a bundle is the cycle that begins n-1 rising edges after the edge at which
+the port accepted it, so the bundle sits in the input register in cycle 1.
 
 =====  ==========================================  =============================  =====================
 Cycle  Bundle and operations                       Global read                    Global write
@@ -336,7 +338,8 @@ pclk   pclk  20 ns   40 ns  APB slave
 =====  ====  ======  =====  ===========================================================
 
 The clocks are asynchronous. The only crossings are the CSR handshake and the
-reset synchronizers.
+reset synchronizers. The handshake needs a ``pclk`` period longer than 1.5
+``clk`` periods, which 20 ns and 9.6 ns meet.
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Each is
 asserted asynchronously and released through its own two-stage synchronizer.
@@ -346,14 +349,10 @@ asserted asynchronously and released through its own two-stage synchronizer.
   the store undefined. seq_op_ready, dma_stim_ready and dma_resp_valid are low
   while the core is in reset and in the first cycle after it, so no core port
   takes a transfer while the logic behind it is in reset. The APB side keeps
-  working: ID reads complete normally, and an access to a core register ends
-  with PSLVERR (see ``interface.rst``).
-- An APB reset returns the APB slave and its side of the handshake to idle. The
-  core keeps running. A transfer that was in flight when presetn fell either
-  takes effect in the core exactly once or not at all, and the reset never
-  starts a transfer of its own.
-- A reset of the core during an APB access ends that access with PSLVERR. The
-  core performs no access that was requested before its reset ended.
+  working (``interface.rst``, APB registers).
+- An APB reset returns the APB slave and its side of the handshake to idle
+  while the core keeps running. ``interface.rst`` (Where requests meet) gives
+  the outcome of an APB access that either reset meets.
 
 The modes are ``func`` and ``shift``. Every flop is a scan flop. Chains stay in
 one clock domain. Each cluster has four chains, and the top joins chain i of
