@@ -187,6 +187,26 @@ On the built derivative (runs R34 to R39) the rows stand so:
   (``doc/compact_bus_plan.rst``) pass on every bus and cut, feedthroughs
   included (R39).
 
+Release 2.0.1
+-------------
+
+These faults of the CSR handshake, which releases 1.0 to 2.0 carry, were
+found after release 2.0.
+
+=====  ========  ===========================================================  =============================================  ====================================
+Row    Severity  Case                                                         Fix                                            Covered by
+=====  ========  ===========================================================  =============================================  ====================================
+H-1    high      rst_n low for 2.8 ns, 2.4 ns into the setup phase of a       The core side keeps its handshake through a    ``test=reset_short`` (2,304 writes
+                 BUNDLES write: the APB side raises its request on a stale    core reset, each request carries the epoch     with resets in the setup phase and
+                 view of the core's ready flag, the core, up again, performs  of core resets seen before the access, the     first access cycle),
+                 it, and the APB side ends the access with PSLVERR.           core performs only its own epoch, and every    ``make fix-bench-fault``,
+                                                                              sent access ends with the core's answer.       ``make csr-handshake-proof``
+H-2    medium    rst_n low for 0.3 ns just after the pclk edge at which the   The core reset no longer clears ack, so the    assertion ``answer_stable`` in every
+                 APB side samples ack: the core answers the old request       core never takes an answered request again.    run, ``make fix-bench-fault``
+                 again and reloads ack_rdata and ack_error 0.14 ns before                                                    (fails three times on the 1.1 CSR),
+                 the edge that takes them.                                                                                   ``make csr-handshake-proof``
+=====  ========  ===========================================================  =============================================  ====================================
+
 Release 2.1
 -----------
 
