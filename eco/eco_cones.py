@@ -180,8 +180,13 @@ class Design:
     def cone(self, registers, stop):
         """Combinational cells behind the data pins of REGISTERS, up to
         registers, macros, ports and the cells for which STOP holds."""
+        return self.net_cone([self.pins[register][pin] for register in registers for pin in self.data_pins(register)], stop)
+
+    def net_cone(self, nets, stop):
+        """Combinational cells behind NETS, up to registers, macros, ports
+        and the cells for which STOP holds."""
         found = set()
-        work = [self.pins[register][pin] for register in registers for pin in self.data_pins(register)]
+        work = list(nets)
         seen = set()
         while work:
             net = work.pop()
@@ -398,6 +403,27 @@ def main():
                 nets[net] = layout_net_of(net)
         return nets[net]
 
+    # An added register whose clock and reset no register of the layout
+    # shares, such as a new reset synchronizer, takes the clock of one that
+    # shares its clock, and its reset from the new netlist, with the cells
+    # behind that reset.
+    def siblings_of(name, reset):
+        clock = new.pins[name].get("CLK")
+        return [old_registers[other] for other in kept_keys + sorted(old_registers)
+                if other in new_registers and other in old_registers
+                and new.pins[new_registers[other]].get("CLK") == clock
+                and all(new.pins[new_registers[other]].get(pin) == new.pins[name][pin] for pin in reset)
+                and all(pin in layout.pins[old_registers[other]] for pin in reset)]
+    own_reset = {}
+    for key in added_keys:
+        name = new_registers[key]
+        reset = [pin for pin in ("RESET_B", "SET_B") if pin in new.pins[name]]
+        if reset and not siblings_of(name, reset):
+            own_reset[key] = reset
+    if own_reset:
+        new_cone |= new.net_cone([new.pins[new_registers[key]][pin] for key, reset in own_reset.items() for pin in reset],
+                                 lambda name: False)
+
     cell_names = {name: f"{ECO_TAG}_{index}" for index, name in enumerate(sorted(new_cone))}
     connections = []
     for name in sorted(new_cone):
@@ -431,11 +457,11 @@ def main():
             clock = new.pins[name].get("CLK")
             reset = [pin for pin in ("RESET_B", "SET_B") if pin in new.pins[name]]
             # Siblings: kept registers on the same clock and reset nets.
-            siblings = [old_registers[other] for other in kept_keys + sorted(old_registers)
-                        if other in new_registers and other in old_registers
-                        and new.pins[new_registers[other]].get("CLK") == clock
-                        and all(new.pins[new_registers[other]].get(pin) == new.pins[name][pin] for pin in reset)
-                        and all(pin in layout.pins[old_registers[other]] for pin in reset)]
+            if key in own_reset:
+                for pin in reset:
+                    connections.append((name, pin, eco_net(new.pins[name][pin])))
+                reset = []
+            siblings = siblings_of(name, reset)
             if not siblings:
                 fail(f"no register of the layout shares the clock and reset of {name}")
             added_flops.append((name, new.cells[name], new.pins[name].get("CLK"), reset, siblings[:40]))
@@ -491,6 +517,8 @@ def main():
     with open(out_report, "w") as out:
         out.write(f"registers changed: {len(kept_keys)}\n")
         out.write(f"registers added: {len(added_keys)} ({', '.join(added_keys[:8])}{' ...' if len(added_keys) > 8 else ''})\n")
+        if own_reset:
+            out.write(f"added registers with a reset of their own: {len(own_reset)} ({', '.join(sorted(own_reset))})\n")
         out.write(f"registers removed: {len(dropped)}, of which {len(replaced_keys)} are added anew\n")
         out.write(f"registers whose new logic has no enable, on an enable flop: {len(enable_kept)}\n")
         out.write(f"registers whose new logic has an enable, on a plain flop: {len(enable_added)}\n")

@@ -694,7 +694,10 @@ for {set round 1} {$round <= 3} {incr round} {
     report_checks -path_delay max -corner $setup_corner -group_path_count 5 -digits 3 > $stage_dir/eco_routed.setup.rpt
     report_checks -path_delay min -corner $hold_corner -group_path_count 5 -digits 3 > $stage_dir/eco_routed.hold.rpt
   }
-  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin && $limits == 0} {
+  # With eco_repair_margin set, the first round repairs with that margin
+  # (percent) below the slew and load limits even where none is over.
+  set margin [expr {[info exists eco_repair_margin] ? $eco_repair_margin : 0}]
+  if {$setup_slack >= $eco_setup_margin && $hold_slack >= $hold_margin && $limits == 0 && ($round > 1 || $margin == 0)} {
     break
   }
   set touched {}
@@ -703,7 +706,11 @@ for {set round 1} {$round <= 3} {incr round} {
   }
   set before [cell_states]
   global_route -start_incremental
-  repair_design
+  if {$margin > 0} {
+    repair_design -slew_margin $margin -cap_margin $margin
+  } else {
+    repair_design
+  }
   repair_timing -setup -setup_margin [expr {2 * $eco_setup_margin}]
   repair_timing -hold -hold_margin $hold_margin
   set repaired [take_repairs $before]
