@@ -196,14 +196,16 @@ found after release 2.0.
 =====  ========  ===========================================================  =============================================  ====================================
 Row    Severity  Case                                                         Fix                                            Covered by
 =====  ========  ===========================================================  =============================================  ====================================
-H-1    high      rst_n low for 2.8 ns, 2.4 ns into the setup phase of a       The core side keeps its handshake through a    ``test=reset_short`` (2,304 writes
-                 BUNDLES write: the APB side raises its request on a stale    core reset, each request carries the epoch     with resets in the setup phase and
-                 view of the core's ready flag, the core, up again, performs  of core resets seen before the access, the     first access cycle),
-                 it, and the APB side ends the access with PSLVERR.           core performs only its own epoch, and every    ``make fix-bench-fault``,
-                                                                              sent access ends with the core's answer.       ``make csr-handshake-proof``
-H-2    medium    rst_n low for 0.3 ns just after the pclk edge at which the   The core reset no longer clears ack, so the    assertion ``answer_stable`` in every
-                 APB side samples ack: the core answers the old request       core never takes an answered request again.    run, ``make fix-bench-fault``
-                 again and reloads ack_rdata and ack_error 0.14 ns before                                                    (fails three times on the 1.1 CSR),
+H-1    high      rst_n low for 2.8 ns, 2.4 ns into the setup phase of a       The APB side learns of every core reset from   ``test=reset_short`` (2,304 writes
+                 BUNDLES write: the APB side raises its request on a stale    a synchronizer of rst_n on pclk, which clears  with resets in the setup phase and
+                 view of the core's ready flag, the core, up again, performs  a flag set at the edge that begins each        first access cycle, 144 writes
+                 it, and the APB side ends the access with PSLVERR.           access. Without the flag it sends no request,  across the bound after rst_n rises),
+                                                                              and it ends an access with PSLVERR when the    ``make fix-bench-fault``,
+                                                                              flag falls. The core's own rules are those of  ``make csr-handshake-proof``
+                                                                              1.0.
+H-2    medium    rst_n low for 0.3 ns just after the pclk edge at which the   The same flag: an access during which the      assertion ``answer_stable`` in every
+                 APB side samples ack: the core answers the old request       core is reset does not take ack_rdata and      run, ``make fix-bench-fault``
+                 again and reloads ack_rdata and ack_error 0.14 ns before     ack_error, and ends with PSLVERR and zero.     (fails three times on the 1.1 CSR),
                  the edge that takes them.                                                                                   ``make csr-handshake-proof``
 =====  ========  ===========================================================  =============================================  ====================================
 

@@ -135,21 +135,18 @@ PSLVERR returns zero, and keeps the word of a read until the next transfer
 ends. After a write that ends without error, apb_prdata is free. ID is read
 from the ``pclk`` domain and is available during a core reset.
 
-rst_n reaches the core through a two-stage synchronizer. The core's ready flag
-is low from the fall of rst_n and rises at the fourth ``clk`` edge after rst_n
-rises. An access to a core register whose setup phase begins while the flag,
-as sampled at the ``pclk`` edge before the setup phase, is low ends with
-PSLVERR at once and sends no request to the core. A synchronizer that resolves
-late shows the flag low at one more ``pclk`` edge.
+rst_n reaches the APB side through a two-stage synchronizer on ``pclk`` of
+its own. An access to a core register whose setup phase begins at a
+``pclk`` edge before the third rising edge after rst_n rises ends with
+PSLVERR at once and sends no request to the core (one edge later when that
+synchronizer resolves late). One that begins at that edge or later is sent
+to the core and completes normally.
 
-Every other access to a core register is sent to the core and ends with the
-core's answer. The core answers with an error and performs nothing if a core
-reset has fallen since the ``pclk`` edge before the setup phase or the core is
-not ready. An access during which the core is reset therefore ends with
-PSLVERR unless the core answered it before the reset, and the core performs no
-access that was requested before its reset ended. An access that the core
-answered before the reset completes with that answer (read data, or OKAY for
-a write), and the reset then clears a register that the write loaded.
+An access during which the core is reset ends with PSLVERR as soon as the
+reset falls, unless it falls in the access's last cycle, in which PREADY is
+high. Such an access completes with the core's answer (read data, or OKAY
+for a write), and the reset then clears a register that the write loaded.
+The core performs no access that was requested before its reset ended.
 Software must treat the core registers as unknown after a core reset.
 
 Where requests meet
@@ -236,9 +233,8 @@ that counts
 APB clears STATUS[1] in a cycle in which it is set     the bit stays set
 the program writes EN while APB reads LANE_EN          the order is free, APB sees the old or the new value
 APB access to a core register during a core reset      PSLVERR, reads zero, a write has no effect
-core reset during an APB access to a core register     PSLVERR, unless the core answered before the reset, in which
-                                                       case the access completes with that answer and the reset
-                                                       clears a written register
+core reset during an APB access to a core register     PSLVERR, unless the reset falls in the access's last cycle,
+                                                       which completes, and the reset clears a written register
 APB reset during an APB access to a core register      the access is abandoned, a write takes effect once or not at
                                                        all, and the core sees no request that the reset made
 APB access to ID during a core reset                   completes normally

@@ -74,7 +74,7 @@ reason = "scan flops are swapped in and the top's chain segments stitched after 
 scheme = "reset"
 from = ["rst_n", "presetn"]
 modes = ["func"]
-reason = "outside pins, asserted asynchronously and released through u_core_rst and u_apb_rst"
+reason = "outside pins, asserted asynchronously and released through u_core_rst and u_apb_rst, and rst_n also through u_core_rst_pclk for the CSR's APB side"
 
 [[crossing]]
 scheme = "other"
@@ -89,23 +89,18 @@ reason = "APB request level, taken into clk by u_csr.u_sync_req"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_csr.ack", "u_csr.core_up", "u_csr.epoch"]
-reason = "core acknowledge, core-ready and core-reset epoch levels, taken into pclk by u_csr.u_sync_ack, u_csr.u_sync_core_up and u_csr.u_sync_epoch"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_csr.settle"]
-reason = "the APB side's ready level (settle[1]), taken into clk by u_csr.u_sync_apb_up; it only lets the core side clear epoch while both sides are in reset"
+from = ["u_csr.ack"]
+reason = "core acknowledge level, taken into pclk by u_csr.u_sync_ack"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.req_index", "u_csr.req_write", "u_csr.req_wdata", "u_csr.req_epoch"]
+from = ["u_csr.req_index", "u_csr.req_write", "u_csr.req_wdata"]
 reason = "held in pclk registers while the request is high; the core reads them only after its synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_csr.ack_rdata", "u_csr.ack_error"]
-reason = "loaded in clk registers only when the core takes a request with the acknowledge low, which the core reset does not clear, so they hold from before the acknowledge rises until after the APB side, having read them at its synchronized acknowledge, drops the request"
+reason = "held in clk registers while the acknowledge is high; the APB side reads them only after its synchronized acknowledge, and only while no core reset has fallen since the access began (u_csr.clean), since the core reset clears the acknowledge"
 
 # COVERAGE
 [[coverage.exclude]]

@@ -7,3 +7,10 @@ source flow/emu_top_compact/derivative.tcl
 # came out over its slew limit (load_slew13594/A, 1.662 ns at ss against
 # 1.5 ns, first pass of the fix), so such nets may be repaired.
 set eco_release_limits 1
+
+# The sign-off extraction reads the ECO's new wires on existing nets slower
+# than the flow, as it does the derivative's (derivative.tcl), and the
+# scan_mode branch that gained the CSR's reset synchronizer came out at
+# 1.527 ns against 1.5 (first pass of the fix), so the ECO repairs with the
+# derivative's margin.
+set eco_repair_margin 10
