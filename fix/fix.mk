@@ -10,6 +10,7 @@ FIX_SRC := $(FIX)/src
 FIX_PATCHES := fix/rtl.patch fix/tb.patch
 FIX_START := $(BUILD)/derivative/emu_top/final/emu_top.odb
 FIX_SETTINGS := flow/emu_top_compact/fix.tcl
+FIX_SDC := constraints/emu_top_fix.sdc
 fix_RTL := $(addprefix $(FIX_SRC)/,$(top_RTL))
 
 .PHONY: fix fix-src fix-synth fix-final fix-picture fix-equivalence
@@ -36,9 +37,9 @@ $(FIX)/emu_top/synth/stamp: $(FIX_SRC)/stamp $(top_NEEDS) FORCE
 fix-final: $(FIX)/emu_top/final/stamp
 $(FIX)/emu_top/final/stamp: $(FIX)/emu_top/synth/stamp $(BUILD)/derivative/emu_top/final/stamp FORCE
 	$(call run_stage,fix final,$(EMU_MODE),EMU_ECO_START=$(FIX_START) EMU_ECO_NETLIST=$(FIX)/emu_top/synth/emu_top.v \
-	  EMU_ECO_LOG=$(@D)/eco.log $(call layout_env,top,final) EMU_BUILD=$(FIX)/emu_top \
+	  EMU_ECO_LOG=$(@D)/eco.log $(call layout_env,top,final) EMU_BUILD=$(FIX)/emu_top EMU_SDC=$(FIX_SDC) \
 	  EMU_SETTINGS='source $(FIX_SETTINGS)' $(call layout,eco/emu_top_eco.tcl,$(@D)/eco.log) && \
-	  $(call gds,top,$(@D)),$(eco_SCRIPTS) $(derivative_SCRIPTS) $(FIX_SETTINGS) flow/gds.py $(call level_files,emu_top,final) $(top_SDC) \
+	  $(call gds,top,$(@D)),$(eco_SCRIPTS) $(derivative_SCRIPTS) $(FIX_SETTINGS) flow/gds.py $(call level_files,emu_top,final) $(top_SDC) $(FIX_SDC) \
 	  $(top_MACRO_GDS) $(FIX_START) $(FIX)/emu_top/synth/emu_top.v)
 
 fix-picture: $(FIX)/emu_top/picture/stamp
@@ -56,7 +57,7 @@ $(FIX)/emu_top/equivalence/stamp: $(FIX)/emu_top/final/stamp FORCE
 # Those of the derivative, on the ECO'd database with the fixed sources,
 # and the top bench's runs in the four-state simulator.
 FIX_CHECKS := top-scan-shift top-check-floorplan flat-timing clock-tree-check xcheck-netlist bus-plan-check bench-four-state xcheck
-fix_check_settings = BUILD=$(FIX) CHECK_STAGE=final TOP_VIEWS=$(HANDOFF)/emu_top_compact/emu_top_CORNER.lib \
+fix_check_settings = BUILD=$(FIX) CHECK_STAGE=final TOP_VIEWS=$(HANDOFF)/emu_top_compact/emu_top_CORNER.lib top_SDC=$(FIX_SDC) \
   EMU_SETTINGS='source $(FIX_SETTINGS)' XCHECK_RTL="$(fix_RTL)" \
   XCHECK_BENCH="$(addprefix $(FIX_SRC)/,$(XCHECK_BENCH))" BENCH_DESIGN=$(FIX_SRC)/designs/emu_top.json \
   BENCH_FILES=$(FIX_SRC)/files.f $(derivative_bus_plan)

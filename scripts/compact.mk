@@ -180,7 +180,7 @@ $(DERIVATIVE)/emu_top/global_route_picture/stamp: $(call derivative_stage,global
 HANDOFF_EXTRA := compact
 compact_NAME := emu_top
 compact_HANDOFF_NAME := emu_top_compact
-compact_SDC := $(top_SDC)
+compact_SDC := constraints/emu_top_fix.sdc
 compact_MACRO_LEFS := $(top_MACRO_LEFS)
 compact_MACRO_LIBS := $(top_MACRO_LIBS)
 compact_HANDOFF_FROM := $(BUILD)/fix/emu_top

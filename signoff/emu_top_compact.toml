@@ -15,12 +15,12 @@ gds = "$build/fix/emu_top/final/emu_top.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/emu_top.sdc"]
+sdc = ["constraints/emu_top_fix.sdc"]
 vars = { EMU_MODE = "func" }
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/emu_top.sdc"]
+sdc = ["constraints/emu_top_fix.sdc"]
 vars = { EMU_MODE = "shift" }
 
 # PORT BUDGETS
