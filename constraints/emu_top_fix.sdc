@@ -12,8 +12,10 @@ if {$emu_mode eq "view"} {
     set_input_delay -clock pclk 0.0 -add_delay [get_ports rst_n]
     set_false_path -from [get_clocks clk] -through [get_ports rst_n] -to [get_clocks pclk]
     set_false_path -from [get_clocks pclk] -through [get_ports rst_n] -to [get_clocks clk]
-} elseif {[llength [get_cells -quiet {u_core_rst_pclk.*}]] > 0} {
+} else {
     # The ECO stage reads these constraints on the routed derivative before
     # it adds the synchronizer.
-    set_max_delay -ignore_clock_latency $pclk_period -from [get_ports rst_n] -to [get_cells {u_core_rst_pclk.*}]
+    if {[llength [get_cells -quiet {u_core_rst_pclk.*}]] > 0} {
+        set_max_delay -ignore_clock_latency $pclk_period -from [get_ports rst_n] -to [get_cells {u_core_rst_pclk.*}]
+    }
 }

@@ -24,9 +24,24 @@ if {[regexp -all -line {^.*(STA-0363|STA-0364|STA-0365|STA-0366|STA-0367|STA-047
   stage_error "constraints match nothing in $sdc"
 }
 
-set file [open $sdc]
-set source [read $file]
-close $file
+# A file of the project that the constraints source is written out in
+# their place.
+proc sdc_text {path} {
+  set file [open $path]
+  set text [read $file]
+  close $file
+  set lines {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> sourced]} {
+      lappend lines {*}[split [string trimright [sdc_text $sourced] \n] \n]
+    } else {
+      lappend lines $line
+    }
+  }
+  return [join $lines \n]
+}
+
+set source [sdc_text $sdc]
 set references {}
 foreach {call variable clock} [regexp -all -inline -line {^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$} $source] {
   set words [at_mean_arrival $clock]
