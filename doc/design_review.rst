@@ -201,11 +201,11 @@ H-1    high      rst_n low for 2.8 ns, 2.4 ns into the setup phase of a       Th
                  view of the core's ready flag, the core, up again, performs  a flag set at the edge that begins each        first access cycle, 144 writes
                  it, and the APB side ends the access with PSLVERR.           access. Without the flag it sends no request,  across the bound after rst_n rises),
                                                                               and it ends an access with PSLVERR when the    ``make fix-bench-fault``,
-                                                                              flag falls. The core's own rules are those of  ``make csr-handshake-proof``
-                                                                              1.0.
+                                                                              flag falls. After its reset the core takes no  ``make csr-handshake-proof``
+                                                                              request before it has seen req low.
 H-2    medium    rst_n low for 0.3 ns just after the pclk edge at which the   The same flag: an access during which the      assertion ``answer_stable`` in every
-                 APB side samples ack: the core answers the old request       core is reset does not take ack_rdata and      run, ``make fix-bench-fault``
-                 again and reloads ack_rdata and ack_error 0.14 ns before     ack_error, and ends with PSLVERR and zero.     (fails three times on the 1.1 CSR),
+                 APB side samples ack: the core answers the old request       core is reset does not take ack_rdata, and     run, ``make fix-bench-fault``
+                 again and reloads ack_rdata and ack_error 0.14 ns before     the core no longer answers an old request.     (fails three times on the 1.1 CSR),
                  the edge that takes them.                                                                                   ``make csr-handshake-proof``
 =====  ========  ===========================================================  =============================================  ====================================
 

@@ -80,7 +80,8 @@ fix-checks:
 # The run that holds the fix's test must fail on the 1.1 CSR, on the
 # bench's own BENCH FAIL and on the answer_stable assertion, in a copy of
 # the fixed sources with the 1.1 CSR and that assertion put back. The 1.1
-# CSR has no clean flag and takes the answer wherever it sees ack.
+# CSR has no clean flag, takes the answer wherever it sees ack, and answers
+# with an error flag as well.
 FIX_TEST := +test=reset_short +seed=12
 FIX_FAULT := $(FIX)/fault
 fix-bench-fault: $(FIX_SRC)/stamp
@@ -88,7 +89,9 @@ fix-bench-fault: $(FIX_SRC)/stamp
 	patch -d $(FIX_FAULT) -p1 -R --no-backup-if-mismatch < fix/rtl.patch
 	python3 -c 'import sys; fixed = open(sys.argv[1]).read(); start = fixed.index("  // ANSWER STABILITY"); \
 	  end = fixed.index("  // Core registers;"); old = open(sys.argv[2]).read(); assert old.count("  // Core registers;") == 1; \
-	  assertion = fixed[start:end].replace("waiting && ack_pclk && clean", "waiting && ack_pclk"); \
+	  assertion = fixed[start:end].replace("waiting && ack_pclk && clean", "waiting && ack_pclk") \
+	  .replace("ack_rdata == $$past(ack_rdata)", "ack_rdata == $$past(ack_rdata) && ack_error == $$past(ack_error)"); \
+	  assert "ack_error ==" in assertion; \
 	  open(sys.argv[2], "w").write(old.replace("  // Core registers;", assertion + "  // Core registers;"))' \
 	  $(FIX_SRC)/rtl/emu_csr.sv $(FIX_FAULT)/rtl/emu_csr.sv
 	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); runs = [r for r in d["bench"]["plusargs"] if r == sys.argv[2]]; \

@@ -99,7 +99,7 @@ reason = "held in pclk registers while the request is high; the core reads them 
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_csr.ack_rdata", "u_csr.ack_error"]
+from = ["u_csr.ack_rdata"]
 reason = "held in clk registers while the acknowledge is high; the APB side reads them only after its synchronized acknowledge, and only while no core reset has fallen since the access began (u_csr.clean), since the core reset clears the acknowledge"
 
 # COVERAGE
