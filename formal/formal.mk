@@ -139,3 +139,78 @@ $(addprefix csr-sync-fault-,$(CSR_SYNC_RELEASES)): csr-sync-fault-%:
 	grep -q '^FAIL' $(FORMAL)/csr_sync/$*-fault/csr_sync/status
 	grep -q 'counterexample trace: ' $(FORMAL)/csr_sync/$*-fault/csr_sync/logfile.txt
 	grep -q 'failed assertion csr_sync_miter\.p[a-z]*_equal at .* step ' $(FORMAL)/csr_sync/$*-fault/csr_sync/logfile.txt
+
+# CSR HANDSHAKE
+# The harness drives the CSR from its three reset synchronizers and an APB
+# master, with free clocks and synchronizers that may resolve one edge late
+# (formal/csr_handshake_sync.sv). The copy of the CSR carries a tag of each
+# access next to the request fields, so that every perform is charged to
+# the access whose fields the core used. The copy leaves out the CSR's
+# concurrent assertions, which the open Verilog reader does not take. The
+# CSR is that of release 2.0.1, and the fault target also reads that of
+# 1.1.
+.PHONY: csr-handshake-proof csr-handshake-proof-fault
+
+CSR_HANDSHAKE_RTL ?= $(BUILD)/fix/src/rtl
+CSR_HANDSHAKE_OLD_RTL ?= $(BUILD)/eco/src/rtl
+CSR_HANDSHAKE_TAG := /^  [a-z_]*: assert property ($$/,/^  );$$/d;s/^  logic \[31:0\] req_wdata;$$/&\n  logic [7:0]  req_tag;\n  logic [7:0]  access_tag;/;s/^\( *\)req_wdata <= apb_pwdata;$$/&\n\1req_tag <= access_tag;/
+CSR_HANDSHAKE_FAILED := failed assertion csr_handshake_harness\.
+
+# Assertions by property: an error has no effect, an OK access was
+# performed once without a core reset, a perform belongs to one request,
+# the answer is stable where the APB side takes it, and every access ends
+# in time.
+CSR_HANDSHAKE_ERROR := error_no_effect|error_not_performed_late
+CSR_HANDSHAKE_OK := ok_performed_once|ok_no_reset
+CSR_HANDSHAKE_PERFORM := perform_requested|perform_once|perform_before_reset|perform_tag|orphan_tag
+CSR_HANDSHAKE_STABLE := answer_stable
+CSR_HANDSHAKE_TIME := answer_in_time|access_in_time|error_in_time
+
+# $(call csr_handshake_copy,FOLDER,SOURCE)
+csr_handshake_copy = rm -rf $(1) && mkdir -p $(1) && \
+  cp $(2)/emu_reset_sync.sv formal/csr_handshake_sync.sv formal/csr_handshake_harness.sv formal/csr_handshake.sby $(1) && \
+  formal/mutant_copy.sh $(2)/emu_csr.sv $(1)/emu_csr.sv 3 "$(CSR_HANDSHAKE_TAG)"
+
+# $(call csr_handshake_mutant,FOLDER,LINES,EDIT)
+csr_handshake_mutant = $(call csr_handshake_copy,$(1),$(CSR_HANDSHAKE_RTL)) && \
+  mv $(1)/emu_csr.sv $(1)/emu_csr_tagged.sv && \
+  formal/mutant_copy.sh $(1)/emu_csr_tagged.sv $(1)/emu_csr.sv $(2) "$(3)"
+
+# $(call csr_handshake_fails,FOLDER,TASK,ASSERTIONS)
+csr_handshake_fails = cd $(1) && { $(SBY) -f csr_handshake.sby $(2); test $$? = 2; } && \
+  grep -q '^FAIL' csr_handshake_$(2)/status && \
+  grep -Eq '$(CSR_HANDSHAKE_FAILED)($(3)) at .* step ' csr_handshake_$(2)/logfile.txt
+
+# Only a proof by PDR passes, and every cover must be reached.
+csr-handshake-proof: $(BUILD)/fix/src/stamp
+	$(call csr_handshake_copy,$(FORMAL)/csr_handshake,$(CSR_HANDSHAKE_RTL))
+	cd $(FORMAL)/csr_handshake && $(SBY) -f csr_handshake.sby prove cover
+	grep -q '^PASS' $(FORMAL)/csr_handshake/csr_handshake_prove/status
+	grep -q 'engine_0 (abc pdr) returned PASS' $(FORMAL)/csr_handshake/csr_handshake_prove/logfile.txt
+	grep -q '^PASS' $(FORMAL)/csr_handshake/csr_handshake_cover/status
+
+# Five CSRs must fail with a counterexample. The 1.1 CSR ends a waiting
+# access when core_up_pclk falls, so an access can end with PSLVERR that
+# the core then performs, or the answer can change under the APB side. A
+# clean flop that the core reset never clears lets an access end without
+# error that a short core reset hit in its setup phase. Settling for two
+# cycles after an APB reset lets the orphaned request's late answer end
+# the next access. A core that takes requests before it has armed performs
+# a request made before its reset. A waiting access that ends only on ack
+# hangs after a core reset, because the core never arms while req is high.
+CSR_HANDSHAKE_NO_CLEAR := s/^      clean <= 1'b0;$$/      clean <= 1'b1;/
+CSR_HANDSHAKE_SHORT_SETTLE := s/settle\[3\]/settle[1]/
+CSR_HANDSHAKE_UNARMED := s/^  assign take = core_up && armed && req_core && !ack;$$/  assign take = core_up \&\& req_core \&\& !ack;/
+CSR_HANDSHAKE_ACK_ONLY := s/^      done = !clean || ack_pclk;$$/      done = ack_pclk;/
+
+csr-handshake-proof-fault: $(BUILD)/fix/src/stamp $(BUILD)/eco/src/stamp
+	$(call csr_handshake_copy,$(FORMAL)/csr_handshake_fault/1.1,$(CSR_HANDSHAKE_OLD_RTL))
+	$(call csr_handshake_fails,$(FORMAL)/csr_handshake_fault/1.1,old,$(CSR_HANDSHAKE_ERROR)|$(CSR_HANDSHAKE_STABLE))
+	$(call csr_handshake_mutant,$(FORMAL)/csr_handshake_fault/no-clear,1,$(CSR_HANDSHAKE_NO_CLEAR))
+	$(call csr_handshake_fails,$(FORMAL)/csr_handshake_fault/no-clear,fault,$(CSR_HANDSHAKE_ERROR)|$(CSR_HANDSHAKE_OK))
+	$(call csr_handshake_mutant,$(FORMAL)/csr_handshake_fault/short-settle,2,$(CSR_HANDSHAKE_SHORT_SETTLE))
+	$(call csr_handshake_fails,$(FORMAL)/csr_handshake_fault/short-settle,fault,$(CSR_HANDSHAKE_OK)|$(CSR_HANDSHAKE_PERFORM))
+	$(call csr_handshake_mutant,$(FORMAL)/csr_handshake_fault/unarmed,1,$(CSR_HANDSHAKE_UNARMED))
+	$(call csr_handshake_fails,$(FORMAL)/csr_handshake_fault/unarmed,fault,$(CSR_HANDSHAKE_ERROR)|$(CSR_HANDSHAKE_PERFORM))
+	$(call csr_handshake_mutant,$(FORMAL)/csr_handshake_fault/ack-only,1,$(CSR_HANDSHAKE_ACK_ONLY))
+	$(call csr_handshake_fails,$(FORMAL)/csr_handshake_fault/ack-only,fault,$(CSR_HANDSHAKE_TIME))
