@@ -88,6 +88,19 @@ step derivative-cut-fault make NUM_THREADS="$THREADS" derivative-cut-fault
 step derivative-early signoff run signoff/emu_top_compact.toml -j "$THREADS" \
     --early build/derivative/emu_top/place/emu_top.def --out "$LOG_DIR/signoff-derivative-early"
 
+# CSR HANDSHAKE FIX OF RELEASE 2.0.1
+# The fixed sources' synthesis and the ECO stage on the routed derivative,
+# the fixed bench with its coverage and mutants and in the four-state
+# simulator, the fix's test on the 1.1 CSR, and the handshake proof with
+# its faults.
+step fix-layout make NUM_THREADS="$THREADS" fix-final
+step fix-function signoff run signoff/emu_top_compact.toml -j "$THREADS" \
+    --only lock,design,bench,mutants,coverage --out "$LOG_DIR/signoff-fix-function"
+step fix-bench-four-state make NUM_THREADS=4 fix-bench-four-state
+step fix-bench-fault make NUM_THREADS=4 fix-bench-fault
+step csr-handshake-proof make csr-handshake-proof
+step csr-handshake-proof-fault make csr-handshake-proof-fault
+
 # SPARE CLUSTER OF RELEASE 2.1
 # The spare cluster through its final stage, its footprint against the 1.0
 # cluster's abstract and the spare cell check, each with its faults. Its
@@ -124,6 +137,7 @@ step cluster-slack flow_slack emu_cluster "$(make -s print-cluster-ci-stage)"
 step top-slack flow_slack emu_top "$(make -s print-top-ci-stage)"
 step eco-slack flow_slack emu_top_eco final build/eco/emu_top
 step derivative-slack flow_slack emu_top_compact final build/derivative/emu_top
+step fix-slack flow_slack emu_top_compact final build/fix/emu_top
 step spare-cluster-slack flow_slack emu_cluster_spare final build/spare/emu_cluster
 
 # EARLY SIGN-OFF ON THE PLACED DATABASES
@@ -143,12 +157,13 @@ step cluster-equivalence make cluster-equivalence
 step top-equivalence make top-equivalence
 step eco-equivalence make eco-equivalence
 step derivative-equivalence make derivative-equivalence
+step fix-equivalence make fix-equivalence
 step spare-cluster-equivalence make spare-cluster-equivalence
 
-# OWN CHECKS OF THE DERIVATIVE
-step derivative-floorplan make NUM_THREADS=4 derivative-top-check-floorplan
-step derivative-scan-shift make NUM_THREADS=4 derivative-top-scan-shift
-step derivative-clock-tree make NUM_THREADS=4 derivative-clock-tree-check
+# OWN CHECKS OF RELEASE 2.0.1
+step fix-floorplan make NUM_THREADS=4 fix-top-check-floorplan
+step fix-scan-shift make NUM_THREADS=4 fix-top-scan-shift
+step fix-clock-tree make NUM_THREADS=4 fix-clock-tree-check
 
 echo
 if ((failed)); then
