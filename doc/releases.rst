@@ -1,15 +1,52 @@
 Urbana-EMU release notes
 ========================
 
-Urbana-EMU has had three releases. Release 1.0 is the evaluation core with
+Urbana-EMU has had four releases. Release 1.0 is the evaluation core with
 its hardened cluster (``emu_cluster``) and top level (``emu_top``). Release
 1.1 adds the CONFLICTS counter by an ECO on the routed 1.0 top. Release 2.0
 is ``emu_top_compact``, the 1.1 function around the unchanged 1.0 cluster
-in a smaller outline. Every figure names the run that made it, and
+in a smaller outline. Release 2.0.1 is that derivative with a fix of the
+CSR handshake, by an ECO on its routed database. Every figure names the run that made it, and
 ``runs/runs.rst`` gives the commit of each run. Figures marked (e) are
 estimates: they rest on the SRAM's typical-only timing and power view,
 which every corner reads with a 10% derate, or on the cluster's abstract
 and Liberty views, through which the top is signed off.
+
+Release 2.0.1
+-------------
+
+The CSR of releases 1.0 to 2.0 has two faults under a short core reset
+(``doc/design_review.rst``, rows H-1 and H-2). A core reset that falls in
+the setup phase or the first access cycle of a write to a core register
+can end the access with PSLVERR while the core still performs the write
+after its reset, and a reset of about 1.6 ns or less just after the APB side
+sampled the core's answer can change the answer registers in the cycle in
+which the APB side takes them. Software of those releases must not rely
+on PSLVERR from a core-register write around a core reset, and should
+read such a register back.
+
+Release 2.0.1 fixes both in ``emu_top_compact`` (``fix/README.rst``). The
+sources are the 1.1 copies with the patches of ``fix/``, and ``make fix``
+runs the ECO stage of 1.1 on a copy of the routed 2.0 derivative, so that
+every cell outside the CSR's cones stays where 2.0 put it and ``make``
+still rebuilds 1.0, 1.1 and 2.0 byte for byte. The level keeps its name,
+limits and configuration, which now reads the fixed sources and the ECO'd
+database. Its figures (run R42):
+
+=================================  =================  ===========================  ===========================  ========
+Target                             Limit              2.0                          2.0.1                        Run
+=================================  =================  ===========================  ===========================  ========
+Setup at ss / hold at ff, routed   WNS >= 0           +0.308 / +0.092 ns (e)       +0.295 / +0.092 ns (e)       R42
+Flat setup / hold, both levels     WNS >= 0           +0.285 / +0.099 ns           +0.241 / +0.093 ns           R42
+Clock insertion / skew at ss       6.0 / 0.8 ns       4.904 / 0.539 ns             4.911 / 0.546 ns             R42
+Read data leg, gr_data             at most 4.5 ns     4.113 ns (u_cluster0)        4.120 ns (u_cluster0)        R42
+Top's cell area                    none set           253,892 um2                  253,891 um2                  R42
+Power at the workload              none set           304.6 mW (e)                 304.7 mW (e)                 R42
+Band cut, bank rows (tracks)       934, 707 / 707     881, 511 / 314 routed        881, 511 / 314 routed        R42
+Routing DRC                        0                  0                            0                            R42
+Mutants caught, default draw       26/30, 14/20       30/30, 20/20                 30/30, 20/20                 R42
+Sign-off                           SIGNOFF PASS       SIGNOFF PASS, also release   SIGNOFF PASS (30 checks)     R42
+=================================  =================  ===========================  ===========================  ========
 
 Release 2.0
 -----------
