@@ -36,19 +36,19 @@ emu_top_compact,bench_cycles,2766
 emu_top_compact,bench_gate_evals_per_cycle,512
 emu_top_compact,bench_workload_end_ns,26395
 emu_top_compact,bench_workload_start_ns,3854
-emu_top_compact,cell_area_um2,253925
+emu_top_compact,cell_area_um2,253891
 emu_top_compact,core_area_um2,5.98145e+06
 emu_top_compact,die_area_um2,6.02818e+06
 emu_top_compact,excepted_endpoints,1690
-emu_top_compact,exceptions,12
-emu_top_compact,hold_slack_ns,0.092
+emu_top_compact,exceptions,13
+emu_top_compact,hold_slack_ns,0.091988
 emu_top_compact,max_delays_ns,69.6
 emu_top_compact,period_ns,9.6
-emu_top_compact,power_mw,304.626
-emu_top_compact,setup_slack_ns,0.300726
-emu_top_compact,synth_cells,13059
-emu_top_compact,timed_endpoints,22309
-emu_top_compact,wire_length_um,3.19393e+06
+emu_top_compact,power_mw,304.711
+emu_top_compact,setup_slack_ns,0.295453
+emu_top_compact,synth_cells,13010
+emu_top_compact,timed_endpoints,22303
+emu_top_compact,wire_length_um,3.20448e+06
 emu_top_eco,bench_cycles,2766
 emu_top_eco,bench_gate_evals_per_cycle,512
 emu_top_eco,bench_workload_end_ns,26395
