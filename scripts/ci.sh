@@ -80,20 +80,20 @@ step compact-trials make NUM_THREADS="$THREADS" compact-trials
 step compact-early make NUM_THREADS="$THREADS" COMPACT_TRIAL=c compact-early
 
 # The derivative of release 2.0 through its final stage, with the band's
-# cut held to its share at global route, the cut check's fault, and early
-# sign-off on its placed DEF.
+# cut held to its share at global route and the cut check's fault.
 step derivative-layout make NUM_THREADS="$THREADS" derivative-final
 step derivative-cut make NUM_THREADS="$THREADS" derivative-global-route
 step derivative-cut-fault make NUM_THREADS="$THREADS" derivative-cut-fault
-step derivative-early signoff run signoff/emu_top_compact.toml -j "$THREADS" \
-    --early build/derivative/emu_top/place/emu_top.def --out "$LOG_DIR/signoff-derivative-early"
 
 # CSR HANDSHAKE FIX OF RELEASE 2.0.1
 # The fixed sources' synthesis and the ECO stage on the routed derivative,
+# early sign-off on the derivative's placed DEF, from which the ECO starts,
 # the fixed bench with its coverage and mutants and in the four-state
 # simulator, the fix's test on the 1.1 CSR, and the handshake proof with
 # its faults.
 step fix-layout make NUM_THREADS="$THREADS" fix-final
+step derivative-early signoff run signoff/emu_top_compact.toml -j "$THREADS" \
+    --early build/derivative/emu_top/place/emu_top.def --out "$LOG_DIR/signoff-derivative-early"
 step fix-function signoff run signoff/emu_top_compact.toml -j "$THREADS" \
     --only lock,design,bench,mutants,coverage --out "$LOG_DIR/signoff-fix-function"
 step fix-bench-four-state make NUM_THREADS=4 fix-bench-four-state

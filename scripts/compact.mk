@@ -59,8 +59,10 @@ $(COMPACT)/emu_top/picture/stamp: $(COMPACT)/emu_top/global_route/stamp FORCE
 	  $(COMPACT)/emu_top/place/emu_top.def $(COMPACT)/emu_top/global_route/congestion.rpt)
 
 # EARLY SIGN-OFF
-# Sign-off's view of the trial's constraints and taps on its placed DEF.
-compact-early: $(COMPACT)/emu_top/place/stamp derivative-synth
+# Sign-off's view of the trial's constraints and taps on its placed DEF,
+# with the design description of the level's configuration, which is that
+# of the fixed sources of release 2.0.1.
+compact-early: $(COMPACT)/emu_top/place/stamp derivative-synth $(BUILD)/fix/src/stamp
 	signoff run signoff/emu_top_compact.toml -D build=$(BUILD) -j $(NUM_THREADS) \
 	  --early $(COMPACT)/emu_top/place/emu_top.def --out $(COMPACT)/signoff-early
 
