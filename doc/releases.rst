@@ -25,6 +25,13 @@ which the APB side takes them. Software of those releases must not rely
 on PSLVERR from a core-register write around a core reset, and should
 read such a register back.
 
+Release 2.0.1 is commit d36a573. A clean clone of 839bd0b, whose design,
+flow and sign-off files d36a573 keeps (it only moves two early sign-off
+steps after the fix's sources are built), passed all 29 steps of ``make
+signoff`` in 67 min 53 s at 8 threads, rebuilt every GDS byte for byte, and
+``signoff run --release`` on ``emu_top_compact`` ended in SIGNOFF PASS with
+31 checks (run R43).
+
 Release 2.0.1 fixes both in ``emu_top_compact`` (``fix/README.rst``). The
 sources are the 1.1 copies with the patches of ``fix/``, and ``make fix``
 runs the ECO stage of 1.1 on a copy of the routed 2.0 derivative, so that
@@ -45,7 +52,7 @@ Power at the workload              none set           304.6 mW (e)              
 Band cut, bank rows (tracks)       934, 707 / 707     881, 511 / 314 routed        881, 511 / 314 routed        R42
 Routing DRC                        0                  0                            0                            R42
 Mutants caught, default draw       26/30, 14/20       30/30, 20/20                 30/30, 20/20                 R42
-Sign-off                           SIGNOFF PASS       SIGNOFF PASS, also release   SIGNOFF PASS (30 checks)     R42
+Sign-off                           SIGNOFF PASS       SIGNOFF PASS, also release   SIGNOFF PASS, also release   R42, R43
 =================================  =================  ===========================  ===========================  ========
 
 Release 2.0

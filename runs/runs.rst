@@ -55,5 +55,6 @@ R39  compact      565ca3e  sign-off     +0.308  0.000   +0.092  none      0    2
 R40  all          d2905f9  release      +0.308  0.000   +0.092  none      0    253,892   n/a    ``r40-release20.rst``
 R41  spare        eb46f4f  partial      +0.201  0.000   +0.031  none      0    n/a       n/a    ``r41-spare-build.rst``
 R42  compact      52dd71b  sign-off     +0.295  0.000   +0.092  none      0    253,891   n/a    ``r42-csr-fix.rst``
+R43  all          839bd0b  release      +0.295  0.000   +0.092  none      0    253,891   n/a    ``r43-release201.rst``
 ===  ===========  =======  ===========  ======  ======  ======  ========  ===  ========  =====  ===============================
 
