@@ -198,7 +198,7 @@ Row    Severity  Case                                                         Fi
 =====  ========  ===========================================================  =============================================  ====================================
 H-1    high      rst_n low for 2.8 ns, 2.4 ns into the setup phase of a       The APB side learns of every core reset from   ``test=reset_short`` (2,304 writes
                  BUNDLES write: the APB side raises its request on a stale    a synchronizer of rst_n on pclk, which clears  with resets in the setup phase and
-                 view of the core's ready flag, the core, up again, performs  a flag set at the edge that begins each        first access cycle, 144 writes
+                 view of the core's ready flag, the core, up again, performs  a flag set at the edge that begins each        first access cycle, 960 writes
                  it, and the APB side ends the access with PSLVERR.           access. Without the flag it sends no request,  across the bound after rst_n rises),
                                                                               and it ends an access with PSLVERR when the    ``make fix-bench-fault``,
                                                                               flag falls. After its reset the core takes no  ``make csr-handshake-proof``
